@@ -1,0 +1,320 @@
+Yumberry-KS specification
+=========================
+
+Yumberry-KS is the sample-extraction and LWE key-switching unit of a TFHE
+accelerator. It takes ``SLOTS`` GLWE accumulators from the blind-rotation
+unit, extracts an LWE sample from coefficient 0 of each, and switches all of
+them to the output key in one pass over a key stream that the memory fabric
+broadcasts to eight such units. It is hardened as one flat ASAP7 block at
+943 ps, and eight copies stand in a row along the fabric.
+
+The ports, registers, stream framing, results and resets are given in the
+Yumberry-KS interface document. This page gives the structure, the clocks,
+the floorplan and the budgets behind it.
+
+Targets
+-------
+
+=================================  ==================================================
+Item                               Target
+=================================  ==================================================
+Core clock ``core_clk``            943 ps (1.06 GHz), setup uncertainty 28 ps
+APB clock ``apb_clk`` (``pclk``)   5 ns, asynchronous, setup uncertainty 150 ps
+Scan shift                         10 ns on both clock ports
+Hold uncertainty                   8 ps
+Corners                            SS 0.63 V 100 C (setup, hold), FF (hold), 5% OCV
+Input budgets                      accumulator 380 ps, key 520 ps, APB 2.5 ns
+Output budgets                     LWE 470 ps, APB 2.5 ns
+Core clock skew                    80 ps
+Standard cells as placed           about 48,000
+Idle standard-cell power           at most 15% of full load
+SLVT cells                         at most 35%
+Outline                            1.5:1 rectangle, 54% starting utilization
+Signal layers                      M1 to M7, M8 and M9 for power
+Static IR drop                     3% per rail (18.9 mV at 0.63 V)
+Pass at the mission point          at most 34,767 cycles
+Switching at the mission point     at most 32,800 cycles
+=================================  ==================================================
+
+The mission point is N = 512, k = 1, n = 255, l = 2 and ``SLOTS`` = 4.
+
+Units
+-----
+
+==========================  =====================================================
+Module                      Contents
+==========================  =====================================================
+``yumberry_ks``             Top level, clock gates, reset synchronizers
+``ks_acc_ingress``          Register slice, registered ``tready``, beat and
+                            polynomial counters, TLAST check
+``ks_extract``              Lane reversal, negation, row assembly, body capture,
+                            bank write sequencing
+``ks_mask_bank``            Wrapper of one ``fakeram_256x128``, one per slot
+``ks_key_fifo``             Input slice, pointers, discard of beats outside a
+                            pass, TLAST check, four ``ks_key_ram``
+``ks_key_ram``              Wrapper of one ``fakeregfile_128x64``
+``ks_sequencer``            Group, index and level counters, pop control, tags
+``ks_decomposer``           Row buffer, word select, rounding, balanced digits,
+                            digit FIFO, one per slot
+``ks_mac_array``            Eight ``ks_mac_lane`` columns, tag copies, drain buffer
+``ks_mac_lane``             Key, product and accumulator registers of one lane
+``ks_drain``                Slot select and output slice
+``ks_apb_regs``             Configuration, control, status and error registers
+``ks_cdc``                  Start request and acknowledge, status crossings
+``ks_sync``                 Two-flop synchronizer
+``ks_reset_sync``           Reset synchronizer
+``ks_clock_gate``           Wrapper of the kit's ``ICGx1`` cell
+==========================  =====================================================
+
+Data flow
+---------
+
+A pass has three phases. In extraction the ``SLOTS`` accumulator packets
+arrive one after another and are written into the mask banks. In switching
+the key stream is consumed at one beat a cycle by every slot at once. In
+drain each finished group leaves as one beat per slot. Drain of one group
+overlaps the switching of the next.
+
+Extraction
+~~~~~~~~~~
+
+Word i of a polynomial's mask is the negation of coefficient N - i, so the
+words arrive in descending order. Beat t of a polynomial carries coefficients
+4t to 4t + 3. For t of 1 or more, coefficient 4t is word N - 4t, which is lane
+0 of row N/4 - t, and the other three coefficients are lanes 3, 2 and 1 of
+row N/4 - t - 1. Each beat after the first therefore completes exactly one
+row with its lane 0 and the three words held from the beat before. Beat 0
+holds coefficient 0 (word 0, not negated) for row 0, which completes after
+the polynomial's last beat. This write falls in the cycle of the next
+polynomial's beat 0, which completes no row, so the bank sees at most one
+write a cycle and always a whole row, and needs no write mask. Polynomial p
+starts at row p * N / 4. The body polynomial writes nothing, and its
+coefficient 0 is kept as the slot's body.
+
+Digits
+~~~~~~
+
+Each slot's decomposer reads one bank row (four words) at most every 4 * l
+cycles, because each word yields l digits and each digit is used for one key
+beat. Every group reads the whole mask again, so each bank is read G times a
+pass. The pipeline is the bank read, a row register, a stage that selects the
+word and rounds it, a stage that forms all l balanced digits at once (an
+eight-step carry chain of 4-bit additions at most), and a shift register that
+emits them most significant first into a small digit FIFO. The FIFO lets the
+digits run ahead of the key stream, so that only key beats can be missing.
+
+Multiply-accumulate array
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The array holds 8 x ``SLOTS`` accumulators, one per lane and slot. For a
+whole group they hold that group's outputs, and every key beat updates each
+of them. A key beat passes through three registered stages:
+
+========  ==============================================================
+Stage     Work
+========  ==============================================================
+K         FIFO read data registered at the FIFO (K1), then at the top of
+          each lane column (K2, ``key_q``)
+P         product of the key word and the digit, a radix-4 Booth sum of
+          two terms, registered (``product_q``)
+A         ``acc_q = (first ? init : acc_q) - product_q``, one 32-bit
+          wrapping subtract and a 2:1 select
+========  ==============================================================
+
+The digit is in [-8, 7], so two Booth terms of {-2, ..., 2} times the key
+word, shifted by 0 and 2, cover it. The init value is the slot's body in the
+body lane and 0 elsewhere. Valid, first and last travel with each beat and
+are registered once per lane column, so no enable fans out to the whole
+array. An empty key FIFO sends a bubble down the array rather than stopping
+it. At the last beat of a group the accumulators are copied into the drain
+buffer, and the next group starts in the following cycle. A beat that is the
+last of its group is popped only when the drain buffer is free.
+
+Throughput
+~~~~~~~~~~
+
+At the mission point a packet is (k + 1) N / 4 = 256 beats, so extraction of
+four slots takes 1,024 beats. The key stream is G * k * N * l = 32 * 512 * 2
+= 32,768 beats. The pass limit of 34,767 cycles leaves 975 cycles for start,
+wake-up, fill and drain, and the switching limit of 32,800 cycles leaves 32
+cycles for the fill of the key path (input slice, FIFO write, FIFO read, K1,
+K2, P, A) and the drain of the last group (drain buffer, output slice and
+``SLOTS`` beats). The drain needs ``SLOTS`` cycles of every 1,024 at the
+mission point and at least 512 in any configuration, so it only holds the
+array when LWE out is stopped for about a whole group.
+
+Memories
+--------
+
+==================  ======================  =====  ============  ====================================
+Use                 Macro                   Count  Size (um)     Ports
+==================  ======================  =====  ============  ====================================
+Mask bank           ``fakeram_256x128``     SLOTS  16.72 x 84.0  one read/write port, pins on one edge
+Key FIFO            ``fakeregfile_128x64``  4      8.36 x 33.6   one read, one write port
+==================  ======================  =====  ============  ====================================
+
+Each bank holds 256 rows of four 32-bit words, which is k * N = 1024 words
+at most. The four FIFO macros side by side hold 128 beats of 256 bits. The
+FIFO never reads an entry in the cycle it is written, and the write mask of
+each macro is tied high.
+
+Both macros have a typical timing view only, so they are timed with a 10%
+derate. Their read data comes about 240 ps after the clock (derated) and
+goes straight into a flip-flop. Every macro input comes from a flip-flop and
+needs 50 ps of setup and hold. The project's own simulation models stand in
+for the kit's, whose models are stubs or have other ports.
+
+Clocks, gating and resets
+-------------------------
+
+Clocks
+~~~~~~
+
+==========  ========  ===========  ============
+Clock       Port      ``func``     ``shift``
+==========  ========  ===========  ============
+core_clk    core_clk  943 ps       10 ns
+apb_clk     pclk      5 ns         10 ns
+==========  ========  ===========  ============
+
+The two clocks are asynchronous in functional mode. Every path between them
+is a synchronizer or a configuration register that is stable when it is
+captured, and each is bounded by a maximum delay of one core clock period.
+
+Clock gating
+~~~~~~~~~~~~
+
+The core clock is gated by work. Root gates near the clock port stop each
+region while it has nothing to do:
+
+========================================  ===========================================================
+Region                                    Clock runs while
+========================================  ===========================================================
+Accumulator ingress and extraction        a pass accepts packets and ``s_acc_tvalid`` has been seen,
+                                          until the packet's last row is written
+Mask banks                                extraction has rows to write, or the pass is switching
+Key FIFO                                  the FIFO or its slice holds a beat, or a pass accepts key
+                                          beats and ``s_key_tvalid`` has been seen
+Decomposers, sequencer datapath, array    the pass is switching
+Drain                                     the drain buffer or the output slice holds a beat
+========================================  ===========================================================
+
+Each gate's enable flip-flop, and the wake flip-flop that registers
+``tvalid`` for it, run on the ungated clock, so the first beat after a wake
+waits one or two cycles. Every ``tready`` is its registered ready ANDed with
+its region's enable, so a port never accepts a beat while the register
+behind it has no clock. Lane columns have their own gates that follow the
+column's valid, and the drain buffer has a gate that opens once a group.
+Every gate is an ``ICGx1`` cell whose test enable is ``scan_en``, and every
+gate is held open while the core's synchronized reset is asserted, because
+the registers reset synchronously.
+
+Key beats that arrive outside a pass are accepted and discarded by a small
+counter on the ungated clock, so the FIFO region stays stopped. With no pass,
+or with a pass waiting for its first beat, every root gate is closed and only
+the APB domain, the synchronizers and the wake and enable flip-flops run.
+
+Resets
+~~~~~~
+
+Each reset pin is synchronized into both domains by its own
+``ks_reset_sync``, two plain flip-flops in which assertion as well as release
+follows the receiving clock. A reset that asserts asynchronously would clear
+the start handshake through ordinary D inputs of a domain that is still
+running, and some registers would see the start while others saw the clear.
+No register in the design has an asynchronous reset pin. Control registers
+(valids, tags, counters, pointers, state) reset synchronously. Datapath
+registers (key, product, accumulator, drain, row and slice data) have no
+reset, because a valid or first tag always qualifies them.
+
+The minimum length of each reset pin is 8 cycles of the slower clock, given
+in the interface document. It covers two or three edges for the
+synchronizer, one edge to open the clock gates and one to clear the gated
+registers in the receiving domain, and the same in the other domain for the
+handshake.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+The start request is a level on ``pclk``, answered by an acknowledge on
+``core_clk``. Each is synchronized by two flip-flops. The core takes a request
+only when it is not running a pass, captures the configuration registers in
+that cycle, raises the acknowledge and its busy. The configuration registers
+are stable from START until the end of the pass, because writes to them are
+refused while BUSY is set, so their capture is a qualified crossing. The APB
+side drops the request when it sees the acknowledge, and shows DONE once the
+acknowledge has fallen and the core's busy is low. Each side clears its part
+of the handshake while its copy of either reset is asserted.
+
+Scan
+----
+
+Every flip-flop but the eight of the reset synchronizers and the first
+stages of the other synchronizers is a scan flip-flop. The chains are eight,
+stitched by location after placement and balanced to within one flip-flop.
+A chain that changes clock does it only through a lockup latch. In shift
+mode ``scan_en`` is 1 by case analysis, both clock ports carry the tester's
+100 MHz clock, and every clock gate is open through its test enable.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, with its long edge on
+the fabric. The key stream enters on the north edge, the accumulator stream
+on the west edge, LWE out leaves on the east edge, and APB, clocks, resets
+and scan sit on the south edge. Eight units then abut along the fabric with
+only their east and west pins facing each other.
+
+.. code-block:: text
+
+              north: s_key_* pins, key FIFO write side
+    +--------------------------------------------------------------------+
+    |  [B0>| ch A |<B1][B2>| ch B |<B3]  |  [F0 ][F1 ][F2 ][F3 ] key FIFO  |
+    |   mask banks, 84 um tall           |  K1 registers                  |
+    |   row buffers and decomposers      |  lane 0 ... lane 7       drain |
+    |   in channels A and B              |  MAC array, bit-sliced   and   |
+    |   digits go east ----------------> |  columns, bits in key    output|
+    |                                    |  bus order               slice |
+    | accumulator ingress, extraction    |  sequencer, FIFO pointers,     |
+    | (west pins)                        |  APB, crossings, clock root    |
+    +--------------------------------------------------------------------+
+              south: apb_*, pclk, presetn, core_clk, core_rst_n, scan_*
+
+The banks stand in mirrored pairs (B0 and B2 in MY), so that each pair faces
+one pin channel of about 14 um. The FIFO macros also stand in mirrored pairs
+over the lanes, two lanes to a macro. At 5 slots the fifth bank stands at
+the east end of the bank row with its own channel. Macros sit flush with the
+core edge or leave at least 14 um of rows, so that every row gets a tap.
+
+A placement script puts the key, product and accumulator registers of lane
+L in column L, with bit b of every lane at the same height, in key-bus order.
+The other cells are placed around them. On the routed database every
+scripted register lies within 2 um of its slot.
+
+Power grid and clock tree
+-------------------------
+
+Rails run on M1 and M2. Straps on M5 and M6 join the rails and the macros'
+M4 pins to a mesh on M8 and M9, whose M9 straps are the block's supply pins.
+No signal or clock net goes above M7. The static drop limit is 3% per rail at
+the slow corner, with 4 mW per bank and 2 mW per FIFO macro added.
+
+The tree is built from ``core_clk`` at the south edge, with the root gates
+close to the port, and must reach every register and SRAM clock pin within
+80 ps of skew.
+
+Budgets
+-------
+
+============================  ===========  =========================================
+Item                          Budget       Derivation
+============================  ===========  =========================================
+Accumulator input path        535 ps       943 - 380 - 28, for the wire, the port
+                                           buffer and the setup of the landing flop
+Key input path                395 ps       943 - 520 - 28
+LWE output path               445 ps       943 - 470 - 28, for clock-to-Q, the wire
+                                           and the port buffer
+SRAM read to flip-flop        650 ps       943 - 240 (derated read) - 28 - setup
+Accumulate stage              915 ps       one 32-bit subtract and a 2:1 select
+IR drop                       18.9 mV      3% of 0.63 V per rail
+============================  ===========  =========================================
