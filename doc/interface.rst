@@ -24,9 +24,14 @@ Name       Default  Meaning
 Ports
 -----
 
-All ports are active high unless the name ends in ``_n``. Every input lands
-in a flip-flop and every output leaves from one, except the clock gate test
-enable ``scan_en``.
+All ports are active high unless the name ends in ``_n``. Every data input
+lands in a flip-flop and every data output leaves from one. The handshake
+outputs (``s_acc_tready``, ``s_key_tready``, ``m_lwe_tvalid``,
+``apb_pready``, ``apb_pslverr``) are registers ANDed with their region's
+clock gate enable and their domain's synchronized reset, so that they fall
+in the first cycle of a reset. The handshake inputs pass one gate before
+their flip-flops, and ``scan_en`` drives the test enable of every clock
+gate.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -207,8 +212,9 @@ are therefore 0.
 Timing of a pass
 ~~~~~~~~~~~~~~~~
 
-The unit takes one key beat per cycle while it has key beats and digits,
-which it always has once extraction is over. The drain needs ``SLOTS`` cycles
+The unit takes one key beat per cycle while it has key beats and digits.
+Digits are ready about six cycles after the last accumulator beat of the
+pass is accepted, and never run short after that. The drain needs ``SLOTS`` cycles
 of LWE out for each group and overlaps the next group. At N = 512, k = 1,
 n = 255, l = 2 and ``SLOTS`` = 4 the bench measures two figures:
 
@@ -247,8 +253,9 @@ Bit    Field    Reset  Description
 0      START    0      Write 1 to start a pass. Reads 0.
 =====  =======  =====  =======================================================
 
-A write of 1 to START is refused with PSLVERR, and has no other effect than
-the flag it names, in these cases:
+START is bit 0, so it needs ``apb_pstrb[0]``. A write of 1 to START is
+refused with PSLVERR, and has no other effect than the flag it names, in
+these cases, of which the first that applies decides:
 
 * the APB copy of the core reset is asserted (``STATUS.CORE_RESET``), no flag;
 * a pass is under way (``STATUS.BUSY``), flag ``BUSY_WRITE``;
@@ -270,7 +277,7 @@ Bit    Field         Reset  Description
 0      BUSY          0      A START was accepted and its pass has not ended
 1      DONE          0      The last pass ended normally. Cleared by START.
 2      STARTED       0      The core has taken the START of the current pass
-3      CORE_RESET    1      The APB copy of the core reset is asserted
+3      CORE_RESET    live   The APB copy of the core reset is asserted
 4      CORE_BUSY     0      The core is running a pass, as seen on ``pclk``
 5      ERROR         0      Some bit of ERROR is set
 =====  ============  =====  ======================================================
@@ -329,8 +336,10 @@ Bit    Field         Reset  Description
 4      KEY_LAST      0      ``s_key_tlast`` disagreed with the group length in this pass
 =====  ============  =====  ==============================================================
 
-ACC_LAST and KEY_LAST are set by the core, cleared by the core when it takes
-the next START, and ignore writes. They are copied to ``pclk`` through
+A write clears the bits of byte 0 that are 1 in ``apb_pwdata`` when
+``apb_pstrb[0]`` is set. ACC_LAST and KEY_LAST are set by the core, cleared
+by the core when it takes the next START or enters reset, and ignore
+writes. They are copied to ``pclk`` through
 synchronizers, so they appear a few cycles after the beat that caused them.
 A write to ERROR never ends with PSLVERR.
 
@@ -351,7 +360,10 @@ APB transfers
 Every transfer takes the minimum of two cycles (setup and access), and
 ``apb_pready`` is high in the access phase. An access to an offset that is
 not in the table above ends with PSLVERR, reads 0, writes nothing, and sets
-``ADDRESS``. ``apb_pprot`` is ignored.
+``ADDRESS``. ``apb_pprot`` is ignored. The unit answers the setup phase
+(``apb_psel`` high with no response pending) and does not read
+``apb_penable``, so a transfer whose access phase spans an APB reset is
+answered after the reset with one wait state.
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,8 +371,6 @@ Where two requests meet
 =====================================================  =======================================================
 Case                                                   Outcome
 =====================================================  =======================================================
-Write of 1 to an ERROR bit in the cycle the bit is     The bit stays set: the new event wins over the clear.
-set again
 START in the same transfer as a core error             The error is cleared by the core when it takes the
                                                        start. An error of the new pass sets it again.
 START while ``STATUS.CORE_RESET`` is 1                 PSLVERR, no pass (see CTRL)
@@ -421,6 +431,9 @@ core has not yet taken is lost.
 Both resets
 ~~~~~~~~~~~
 
-Both domains return to their reset state. The first transfer on each port is
-accepted in the first cycle after its domain's reset ends.
+Both domains return to their reset state. The ports that can take a
+transfer right after a reset take one in the first cycle after their
+domain's reset ends: APB, and the key stream, which discards beats until a
+pass starts. The accumulator stream waits for START, and LWE out has nothing
+to send.
 

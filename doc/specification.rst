@@ -233,18 +233,144 @@ synchronizer, one edge to open the clock gates and one to clear the gated
 registers in the receiving domain, and the same in the other domain for the
 handshake.
 
+Clock-domain crossings
+----------------------
+
+The APB registers (``ks_apb_regs``) run on ``pclk`` and everything else on
+``core_clk``. The two clocks are asynchronous. Only the signals in the table
+below cross between them, and all of them pass through ``ks_cdc``, apart from
+the reset pins, which have one ``ks_reset_sync`` for each domain. Every
+synchronizer is two flip-flops without reset (``ks_sync``), its first
+flip-flop drives only the second, and it is driven directly by a flip-flop of
+the sending domain.
+
+==========================  ===========  ===========  ===============================================
+Signal                      From         To           Scheme
+==========================  ===========  ===========  ===============================================
+``presetn``                 pin          both         Reset synchronizer, ``apb_reset_n`` and
+                                                      ``core_apb_reset_n``
+``core_rst_n``              pin          both         Reset synchronizer, ``core_reset_n`` and
+                                                      ``apb_core_reset_n``
+``start_req``               ``pclk``     ``core``     Two-flop synchronizer
+``start_ack``               ``core``     ``pclk``     Two-flop synchronizer
+``pass_busy``               ``core``     ``pclk``     Two-flop synchronizer, read as ``CORE_BUSY``
+``acc_last_error``          ``core``     ``pclk``     Two-flop synchronizer, read as ``ACC_LAST``
+``key_last_error``          ``core``     ``pclk``     Two-flop synchronizer, read as ``KEY_LAST``
+``cfg_*`` (20 bits)         ``pclk``     ``core``     Qualified data, captured with ``pass_start``
+==========================  ===========  ===========  ===============================================
+
+Both reset synchronizers pass assertion as well as release through their two
+flip-flops, and no flip-flop in the design has an asynchronous reset. A
+domain is in reset while its own copy of a pin is asserted.
+
 Start handshake
 ~~~~~~~~~~~~~~~
 
-The start request is a level on ``pclk``, answered by an acknowledge on
-``core_clk``. Each is synchronized by two flip-flops. The core takes a request
-only when it is not running a pass, captures the configuration registers in
-that cycle, raises the acknowledge and its busy. The configuration registers
-are stable from START until the end of the pass, because writes to them are
-refused while BUSY is set, so their capture is a qualified crossing. The APB
-side drops the request when it sees the acknowledge, and shows DONE once the
-acknowledge has fallen and the core's busy is low. Each side clears its part
-of the handshake while its copy of either reset is asserted.
+The start request is a level that the core answers with an acknowledge
+level. A pass starts as follows:
+
+#. The APB write of START is accepted at the end of its setup phase.
+   ``start_req`` and ``STATUS.BUSY`` are set, and ``STATUS.DONE`` is cleared.
+#. The core sees the request two to three core edges later. It takes the request once
+   ``pass_busy`` is low, which waits for an earlier pass to end. It then sets
+   ``start_ack`` and drives ``pass_start`` high for one cycle. The core
+   captures the configuration at the end of that cycle and raises
+   ``pass_busy`` in the next one.
+#. The APB side sees the acknowledge two to three ``pclk`` edges later. It sets
+   ``STATUS.STARTED`` and clears ``start_req``.
+#. The core sees the request fall and clears ``start_ack``.
+#. Once the APB side sees both the acknowledge and ``CORE_BUSY`` low, it
+   clears BUSY and STARTED and sets DONE.
+
+DONE never rises while the pass runs. Count ``pclk`` edges from the first one
+that samples the rising acknowledge. The fall of the acknowledge becomes
+visible on ``pclk`` four edges later at the earliest, because it needs the
+request to fall and a round trip through the core. ``pass_busy`` rises one
+core cycle after the acknowledge and is visible three edges later at the
+latest, even when its synchronizer takes one extra cycle. ``CORE_BUSY`` is
+therefore high before the acknowledge is seen to fall. When the core takes the
+start late, because an earlier pass was still running, the acknowledge rises
+only after the old ``pass_busy`` has fallen, and the same order holds.
+
+Configuration capture
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers drive the core directly without synchronizers.
+They are a qualified crossing, and the capture enable is ``pass_start``,
+which is derived from the synchronized request. The registers are stable
+whenever the core captures them:
+
+* A configuration write takes effect at least two ``pclk`` cycles before the
+  START that follows it, and the request rises only when that START is
+  accepted.
+* Writes are refused while BUSY is set. BUSY is set in the same edge as the
+  request and falls only after the acknowledge has fallen, which is after the
+  capture.
+* The capture follows the request by at least three core edges.
+
+An APB reset returns the registers to their reset values about two ``pclk``
+cycles after ``presetn`` falls (10 ns at the earliest). The core can take a
+start only until its own copy of that reset is asserted, and it captures
+within three core cycles of the pin (2.8 ns). The capture therefore sees the
+old values with 7 ns to spare. This margin requires three core cycles to be
+shorter than two ``pclk`` cycles.
+
+Resets
+~~~~~~
+
+Each side clears its half of the handshake while its copy of either reset is
+asserted.
+
+==============  ======================================================  ============================================
+Reset           APB side                                                Core side
+==============  ======================================================  ============================================
+``presetn``     Every register returns to its reset value.              ``start_ack`` and ``pass_start`` are cleared,
+                ``apb_pready`` and ``apb_pslverr`` are low from the     and no request is taken. A pass already
+                first cycle of the reset.                               taken runs to its end.
+``core_rst_n``  ``start_req``, BUSY and STARTED are cleared. DONE and   ``start_ack`` and ``pass_start`` are cleared.
+                the configuration keep their values, and a START ends
+                with PSLVERR.
+==============  ======================================================  ============================================
+
+When the core reset is asserted during a pass, the core clears the
+acknowledge and ``pass_busy`` at least two core edges after the pin falls.
+The ``pclk`` synchronizer of the reset has caught the pin by then, so BUSY is
+cleared no later than the edge at which the DONE condition could first be
+met, and the clear takes priority. DONE stays 0.
+
+A transfer whose access phase meets an APB reset is not lost. The registers
+decode it again in the first cycle after the reset and raise ``apb_pready``
+in the next one.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The handshake needs each reset pin to be low long enough that the core still
+holds its side in reset when the request has been cleared. The worst case is
+a START accepted in the last ``pclk`` cycle before the APB side sees the
+reset:
+
+* The APB synchronizer catches the falling pin within one ``pclk`` period
+  and presents it one period later. The request is cleared at the next edge,
+  at most three periods (15 ns) after the pin falls.
+* The core's request synchronizer catches the low level at its next edge,
+  at most 0.943 ns later.
+* The core's side leaves reset two core edges after the first edge that
+  samples the pin high, and it then acts on the request as sampled by that
+  first edge. The low request must therefore be captured no later than that
+  edge.
+
+A reset pin must therefore be low for more than 15 ns + 0.943 ns, about
+15.9 ns, plus twice the synchronizer aperture. A shorter pulse lets the core
+take a start that the APB side has already dropped. The acknowledge needs
+less. It is cleared within three core cycles (2.8 ns) and is seen on ``pclk``
+before the APB side can accept its first START after the reset. Every
+synchronizer also needs the pin low for more than one period of its clock.
+
+The specification asks for 8 cycles of the slower clock, 40 ns at the nominal
+clocks. This exceeds the 15.9 ns derived here by 24 ns, nearly five ``pclk``
+cycles. In general the bound is three APB periods and one core period, at
+most half of the specified length.
 
 Scan
 ----
