@@ -1,0 +1,159 @@
+# Yumberry-KS build
+
+DESIGN := yumberry_ks
+SLOTS ?= 4
+THREADS ?= 8
+PERIOD_PS := 943
+
+BUILD ?= build/$(DESIGN)
+SUMS := $(BUILD)/sums
+LOGS := $(BUILD)/logs
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SETUP := flow/setup.tcl flow/settings.tcl $(SDC)
+
+export FLOW_HOME
+export BUILD
+export THREADS
+export TMPDIR := /tmp
+
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Stages rerun on the content of their inputs, not on file dates. Each
+# input has a checksum file, rewritten only when the checksum changes.
+sums = $(addprefix $(SUMS)/,$(addsuffix .sha256,$(1)))
+
+$(SUMS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings that change the netlist
+$(BUILD)/synth.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "SLOTS=$(SLOTS) PERIOD_PS=$(PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Run one OpenROAD stage, with its log and run time
+define openroad_stage
+	@mkdir -p $(LOGS)
+	@echo "make: $(1)"
+	@start=$$(date +%s); \
+	openroad -no_splash -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; \
+	cat $(LOGS)/$(1).time
+endef
+
+# Synthesis
+$(BUILD)/1_synth.v: $(call sums,$(RTL) flow/1_synth.tcl) $(BUILD)/synth.vars
+	@mkdir -p $(LOGS)
+	@echo "make: 1_synth"
+	@start=$$(date +%s); \
+	DESIGN=$(DESIGN) SLOTS=$(SLOTS) PERIOD_PS=$(PERIOD_PS) RTL_FILES="$(RTL)" \
+	OUTPUT=$@ REPORTS=$(BUILD)/reports yosys -c flow/1_synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" > $(LOGS)/1_synth.time; \
+	cat $(LOGS)/1_synth.time
+
+# Floorplan, macros, pins and taps
+$(BUILD)/2_floorplan.odb: $(call sums,$(BUILD)/1_synth.v flow/2_floorplan.tcl flow/macros.tcl flow/pins.tcl $(SETUP))
+	$(call openroad_stage,2_floorplan)
+
+# Power grid
+$(BUILD)/3_pdn.odb: $(call sums,$(BUILD)/2_floorplan.odb flow/3_pdn.tcl $(SETUP))
+	$(call openroad_stage,3_pdn)
+
+# Scan flip-flop swap
+$(BUILD)/4_scan.odb: $(call sums,$(BUILD)/3_pdn.odb flow/4_scan.tcl $(SETUP))
+	$(call openroad_stage,4_scan)
+
+# Global placement around the MAC array slices
+$(BUILD)/5_gplace.odb: $(call sums,$(BUILD)/4_scan.odb flow/5_gplace.tcl flow/slices.tcl $(SETUP))
+	$(call openroad_stage,5_gplace)
+
+# Scan stitching
+$(BUILD)/6_1_stitch.odb: $(call sums,$(BUILD)/5_gplace.odb flow/6_1_stitch.tcl $(SETUP))
+	$(call openroad_stage,6_1_stitch)
+
+# Placement timing repair
+$(BUILD)/6_2_repair.odb: $(call sums,$(BUILD)/6_1_stitch.odb flow/6_2_repair.tcl $(SETUP))
+	$(call openroad_stage,6_2_repair)
+
+# Detailed placement
+$(BUILD)/7_dplace.odb: $(call sums,$(BUILD)/6_2_repair.odb flow/7_dplace.tcl flow/slices.tcl $(SETUP))
+	$(call openroad_stage,7_dplace)
+
+.PHONY: synth floorplan pdn scan gplace stitch repair place
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+gplace: $(BUILD)/5_gplace.odb
+stitch: $(BUILD)/6_1_stitch.odb
+repair: $(BUILD)/6_2_repair.odb
+place: $(BUILD)/7_dplace.odb
+
+# Floorplan and scan targets on a database, by default the latest placed one
+PLACED ?= $(BUILD)/7_dplace.odb
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(BUILD)/2_floorplan.odb $(PLACED)
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PLACED) SETTINGS=$(FLOORPLAN_SETTINGS) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on settings that the floorplan breaks
+test-check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/6_1_stitch.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	    echo "test: $$case must fail"; \
+	    if FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/6_1_stitch.odb SETTINGS=$$case \
+	        openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/test_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "test: $$case passed the check, which is wrong"; exit 1; \
+	    fi; \
+	    grep "check: FAIL" $(LOGS)/test_$$(basename $$case .tcl).log; \
+	done
+	@echo "test: every bad case failed the check"
+
+# Slice placement check on a database
+SLICED ?= $(BUILD)/7_dplace.odb
+.PHONY: check-slices test-check-slices
+check-slices: $(SLICED)
+	DATABASE=$(SLICED) openroad -no_splash -exit flow/check_slices.tcl
+
+# The check must fail once a register leaves its slot
+test-check-slices: $(BUILD)/5_gplace.odb
+	@echo "test: tests/cases/slices_moved.tcl must fail"
+	@if DATABASE=$(BUILD)/5_gplace.odb EDIT=tests/cases/slices_moved.tcl \
+	    openroad -no_splash -exit flow/check_slices.tcl > $(LOGS)/test_slices_moved.log 2>&1; then \
+	    echo "test: the moved register passed the check, which is wrong"; exit 1; \
+	fi
+	@grep "beyond" $(LOGS)/test_slices_moved.log
+	@echo "test: the moved register failed the check"
+
+# CI: the flow through global placement and stitching, its own checks, and
+# sign-off's early checks
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+.PHONY: ci-place
+ci-place: $(BUILD)/6_1_stitch.odb
+	DATABASE=$(BUILD)/6_1_stitch.odb MODE=func openroad -no_splash -exit flow/ci_checks.tcl
+	DATABASE=$(BUILD)/6_1_stitch.odb MODE=shift openroad -no_splash -exit flow/ci_checks.tcl
+	$(MAKE) check-floorplan PLACED=$(BUILD)/6_1_stitch.odb
+	$(MAKE) test-check-floorplan
+	$(MAKE) check-slices SLICED=$(BUILD)/6_1_stitch.odb
+	$(MAKE) test-check-slices
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_1_stitch.odb --out $(BUILD)/signoff_early
+
+# Global route estimate on the placed database
+.PHONY: route-estimate
+route-estimate: $(BUILD)/7_dplace.odb
+	DATABASE=$< openroad -no_splash -exit flow/route_estimate.tcl
+
+# Layout picture
+PICTURE_DB ?= $(BUILD)/7_dplace.odb
+.PHONY: picture
+picture: $(PICTURE_DB)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DB) $(BUILD)/$(DESIGN).png

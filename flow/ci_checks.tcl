@@ -1,0 +1,106 @@
+# Placement checks for CI
+source flow/setup.tcl
+set database $::env(DATABASE)
+load_design $database
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+    puts "ci: FAIL $message"
+    incr ::failures
+}
+
+# Record every object query of the constraints that matches nothing
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::ci_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+        set found [::ci_COMMAND {*}$args]
+        if {[llength $found] == 0} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+
+# Constraints as signed off, one mode a session
+set mode $::env(MODE)
+puts "ci: reading constraints/$mode.sdc"
+read_sdc constraints/$mode.sdc
+foreach query $unmatched {
+    fail "$mode.sdc: $query matches nothing"
+}
+
+# Unconstrained endpoints in the functional mode. In the shift mode
+# OpenSTA passes no clock through a clock gate whose SE is held at 1, so
+# that mode's endpoints are left to sign-off.
+if {$mode eq "func"} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set setup_report [string trim [sta::redirect_string_end]]
+    if {$setup_report ne ""} {
+        puts $setup_report
+        fail "func.sdc: check_setup reports unconstrained or unclocked paths"
+    }
+}
+
+# Macros: fixed, inside the core, on the grid, apart from each other
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+puts "ci: checking [llength $macros] macros"
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+        fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        if {$other ne $inst &&
+            [[$other getBBox] xMin] < [$box xMax] && [[$other getBBox] xMax] > [$box xMin] &&
+            [[$other getBBox] yMin] < [$box yMax] && [[$other getBBox] yMax] > [$box yMin]} {
+            fail "macro $name overlaps [$other getName]"
+        }
+    }
+}
+
+# Supplies: every supply pin on its net. The grid itself and the macros'
+# pins are checked for connection in the power grid stage, since placed
+# cells reach the rails only once they are legalized.
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            incr loose
+            if {$loose <= 10} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+            }
+        }
+    }
+}
+if {$loose > 10} {
+    fail "[expr {$loose - 10}] more supply pins are unconnected"
+}
+
+if {$failures} {
+    puts "ci: $failures checks failed on $database"
+    exit 1
+}
+puts "ci: constraints, macros and supplies pass on $database"
