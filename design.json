@@ -46,13 +46,14 @@
   "bench": {
     "top": "yumberry_ks_tb",
     "files": [
+      "tb/ks_ports.sv",
       "model/ks_model_pkg.sv",
       "tb/ks_model_selftest_pkg.sv",
+      "tb/ks_bench_pkg.sv",
+      "tb/ks_tests_pkg.sv",
       "tb/yumberry_ks_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
