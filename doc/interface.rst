@@ -363,7 +363,10 @@ not in the table above ends with PSLVERR, reads 0, writes nothing, and sets
 ``ADDRESS``. ``apb_pprot`` is ignored. The unit answers the setup phase
 (``apb_psel`` high with no response pending) and does not read
 ``apb_penable``, so a transfer whose access phase spans an APB reset is
-answered after the reset with one wait state.
+answered after the reset with one wait state. From the access phase of each
+transfer, read or write, until the next transfer, ``apb_prdata`` holds the
+value that the addressed register had in the setup phase (0 for an unmapped
+address). It is 0 after an APB reset.
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,9 +98,17 @@ Each slot's decomposer reads one bank row (four words) at most every 4 * l
 cycles, because each word yields l digits and each digit is used for one key
 beat. Every group reads the whole mask again, so each bank is read G times a
 pass. The pipeline is the bank read, a row register, a stage that selects the
-word and rounds it, a stage that forms all l balanced digits at once (an
-eight-step carry chain of 4-bit additions at most), and a shift register that
-emits them most significant first into a small digit FIFO. The FIFO lets the
+word and rounds it, a stage that forms all l balanced digits at once, and a
+shift register that emits them most significant first into a small digit
+FIFO.
+
+The rounding adder also adds B/2 at the top bit of every level, so the
+constant added to word a is the sum of 2^(31 - m * beta) for m from 0 to l
+(leaving out a negative exponent when beta * l = 32). Each beta-bit field
+of the sum, minus B/2, is then the balanced digit of its level: a level
+whose value plus the carry from below reaches B/2 has already carried into
+the level above. The digit stage is therefore eight independent 4-bit
+subtractions, and no carry ripples from level to level. The FIFO lets the
 digits run ahead of the key stream, so that only key beats can be missing.
 
 Multiply-accumulate array

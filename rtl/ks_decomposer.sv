@@ -12,7 +12,6 @@ module ks_decomposer (
 
   // Pass configuration
   input  logic [2:0]   base_log,
-  input  logic [3:0]   levels,
   input  logic [31:0]  round_add,
 
   // Mask bank read port
@@ -48,8 +47,6 @@ module ks_decomposer (
 
   logic [2:0]   base_q;
   logic [3:0]   half_q;
-  logic [3:0]   field_mask_q;
-  logic [7:0]   carry_enable_q;
 
   logic [31:0]  word;
   logic [31:0]  rounded;
@@ -105,15 +102,10 @@ module ks_decomposer (
     end
   end
 
-  // Decode the base and level count once a cycle, since they only change
-  // between passes
+  // Decode the base once a cycle, since it only changes between passes
   always_ff @(posedge clk) begin
     base_q <= base_log;
     half_q <= 4'd1 << (base_log - 3'd1);
-    field_mask_q <= (4'd1 << base_log) - 4'd1;
-    for (int j = 0; j < 8; j++) begin
-      carry_enable_q[j] <= 4'(j) < levels - 4'd1;
-    end
   end
 
   // Select the word and round it to its top base_log * levels bits
@@ -139,24 +131,11 @@ module ks_decomposer (
     end
   end
 
-  // Form balanced digits from the last level upwards. A field carries out
-  // when it is at least half the base, or exactly one below with a carry in.
+  // Take half the base off every field. The offset added before rounding
+  // has already carried each level that reaches half the base.
   always_comb begin
-    logic carry;
-
-    carry = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
-      logic [3:0] field;
-      logic       carry_in;
-      logic [3:0] sum;
-      logic       negative;
-
-      field = fields_q[31-4*j -: 4];
-      carry_in = carry && carry_enable_q[j];
-      sum = field + {3'd0, carry_in};
-      negative = |(sum & half_q);
-      digits[31-4*j -: 4] = (sum & field_mask_q) | ({4{negative}} & ~field_mask_q);
-      carry = |(field & half_q) || (field == half_q - 4'd1 && carry_in);
+    for (int j = 0; j < 8; j++) begin
+      digits[31-4*j -: 4] = fields_q[31-4*j -: 4] - half_q;
     end
   end
 

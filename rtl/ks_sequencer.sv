@@ -19,7 +19,6 @@ module ks_sequencer (
   output logic [1:0]  glwe_dim,
   output logic [2:0]  body_lane,
   output logic [2:0]  base_log,
-  output logic [3:0]  levels,
   output logic [9:0]  last_index,
   output logic [2:0]  last_level,
   output logic [6:0]  last_group,
@@ -74,7 +73,8 @@ module ks_sequencer (
   logic       last_q;
   logic       body_q;
 
-  logic [5:0] digit_bits;
+  logic [31:0] offset;
+  logic [3:0] levels;
   logic [9:0] out_dim;
 
   // Capture the configuration when the pass starts
@@ -119,15 +119,20 @@ module ks_sequencer (
     end
   end
 
-  // Round at bit 31 - base_log * levels, or not at all for 32 bits
-  assign digit_bits = 6'(base_log) * 6'(levels);
+  // Add the rounding bit and half the base at the top of every level.
+  // The sum's fields minus half the base are then the balanced digits,
+  // so no carry has to ripple from level to level later.
+  always_comb begin
+    offset = 32'd0;
+    for (int m = 0; m <= 8; m++) begin
+      if (m <= int'(levels) && 31 - m * int'(base_log) >= 0) begin
+        offset[31 - m * int'(base_log)] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    if (digit_bits >= 6'd32) begin
-      round_add <= 32'd0;
-    end else begin
-      round_add <= 32'd1 << (5'd31 - 5'(digit_bits));
-    end
+    round_add <= offset;
   end
 
   // Request digits while the decomposers have room for them

@@ -77,7 +77,6 @@ module yumberry_ks #(
   logic [1:0] glwe_dim;
   logic [2:0] body_lane;
   logic [2:0] base_log;
-  logic [3:0] levels;
   logic [9:0] last_index;
   logic [2:0] last_level;
   logic [6:0] last_group;
@@ -255,7 +254,6 @@ module yumberry_ks #(
     .glwe_dim(glwe_dim),
     .body_lane(body_lane),
     .base_log(base_log),
-    .levels(levels),
     .last_index(last_index),
     .last_level(last_level),
     .last_group(last_group),
@@ -350,7 +348,6 @@ module yumberry_ks #(
       .token_word(token_word),
       .token_first(token_first),
       .base_log(base_log),
-      .levels(levels),
       .round_add(round_add),
       .read_enable(read_enable),
       .read_address(read_address),
