@@ -88,7 +88,22 @@ $(BUILD)/6_2_repair.odb: $(call sums,$(BUILD)/6_1_stitch.odb flow/6_2_repair.tcl
 $(BUILD)/7_dplace.odb: $(call sums,$(BUILD)/6_2_repair.odb flow/7_dplace.tcl flow/slices.tcl $(SETUP))
 	$(call openroad_stage,7_dplace)
 
-.PHONY: synth floorplan pdn scan gplace stitch repair place
+# Stages after placement load both corners
+CORNER_SETUP := flow/corners.tcl flow/settings.tcl $(SDC)
+
+# Clock tree, with setup and hold repair at both corners
+$(BUILD)/8_cts.odb: $(call sums,$(BUILD)/7_dplace.odb flow/8_cts.tcl flow/slices.tcl $(CORNER_SETUP))
+	$(call openroad_stage,8_cts)
+
+# Global route
+$(BUILD)/9_grt.odb: $(call sums,$(BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_SETUP))
+	$(call openroad_stage,9_grt)
+
+# Detailed route and fill
+$(BUILD)/final.odb: $(call sums,$(BUILD)/9_grt.odb flow/10_route.tcl flow/slices.tcl $(CORNER_SETUP))
+	$(call openroad_stage,10_route)
+
+.PHONY: synth floorplan pdn scan gplace stitch repair place cts grt route
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -97,6 +112,9 @@ gplace: $(BUILD)/5_gplace.odb
 stitch: $(BUILD)/6_1_stitch.odb
 repair: $(BUILD)/6_2_repair.odb
 place: $(BUILD)/7_dplace.odb
+cts: $(BUILD)/8_cts.odb
+grt: $(BUILD)/9_grt.odb
+route: $(BUILD)/final.odb
 
 # Floorplan and scan targets on a database, by default the latest placed one
 PLACED ?= $(BUILD)/7_dplace.odb
@@ -157,3 +175,13 @@ PICTURE_DB ?= $(BUILD)/7_dplace.odb
 .PHONY: picture
 picture: $(PICTURE_DB)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DB) $(BUILD)/$(DESIGN).png
+
+# Continuous integration: the function checks, then the flow through
+# stitching with its own checks and sign-off's early checks
+.PHONY: ci ci-function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci: ci-function
+	$(MAKE) ci-place
+	$(MAKE) test-check-slices

@@ -1,0 +1,52 @@
+Yumberry-KS runs
+================
+
+Each row is one run of the flow at ``SLOTS`` = 4 and 8 threads, unless it
+says otherwise. Timing is at the SS corner with 5% OCV and the
+specification's uncertainty, with ideal clocks before the clock tree. Hold
+is the worst hold slack once the tree is built. Cells are standard cells,
+taps and fill left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - R1
+     - 3679e34
+     - synthesis at 3, 4 and 5 slots
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,396 / 37,543 / 46,073
+     - `R1 <r01_trial_synthesis.rst>`_
+   * - R2
+     - 7e5910f
+     - detailed placement, global route estimate
+     - -4.1 (placed), -35.0 (global route)
+     - -35.4, -1,267
+     - n/a
+     - 0
+     - n/a
+     - 42,673
+     - `R2 <r02_first_placement.rst>`_
+   * - R3
+     - eed7f80
+     - detailed placement
+     - -4.1
+     - -12.9
+     - n/a
+     - n/a
+     - n/a
+     - 42,226
+     - `R2 <r02_first_placement.rst>`_
