@@ -29,16 +29,17 @@ First review
        asserted. The minimum reset length covers the opening edge and the
        clearing edge.
      - Gate-level simulation from random and all-ones starts (sign-off
-       ``gatesim``). Bench run ``reset`` sends an extra key beat, resets while
-       idle and checks the next pass.
+       ``gatesim``). Bench run ``core_reset`` sends an extra key beat, resets
+       while idle and checks the next pass.
    * - DR2
      - serious
      - A registered ``tready`` stays high after its region's gate closes, so
        the next beats complete the handshake without being captured.
      - Regions wake on a ``tvalid`` flip-flop on the ungated clock, and every
        ``tready`` is the registered ready ANDed with its region's enable.
-     - Bench runs that offer the next pass's key stream in the cycle after the
-       last key beat, and the first accumulator packet before START.
+     - Bench run ``keys``: extra key beats right after the pass's last one,
+       the next pass's stream right after STARTED, and the first accumulator
+       packet offered before START.
    * - DR3
      - serious
      - A START written while the core is in reset, or around its release,
@@ -46,15 +47,15 @@ First review
      - Each reset is synchronized into both domains. START while the APB copy
        of the core reset is asserted ends with PSLVERR and has no effect, and
        STATUS shows the core in reset.
-     - Bench run ``reset``: START in every ``pclk`` cycle from one cycle before
-       ``core_rst_n`` falls to four after it rises, both release orders.
+     - Bench run ``start_sweep``: START in every ``pclk`` cycle from one cycle
+       before ``core_rst_n`` falls to four after it rises, both release orders.
    * - DR4
      - serious
      - ``m_lwe_tvalid`` held high under backpressure stays high after the core
        reset falls, so a beat transfers while the core is in reset.
      - ``m_lwe_tvalid`` is gated with the synchronized core reset, like every
        ``tready``.
-     - Bench run ``reset``: mid-traffic reset with LWE out held off, the reset
+     - Bench run ``core_reset``: mid-traffic reset with LWE out held off, the reset
        edge swept over the clock period, with an assertion that no handshake
        completes in reset.
    * - DR5
@@ -63,7 +64,7 @@ First review
        has not crossed back yet.
      - BUSY is set when START is accepted, and DONE only after the core's busy
        has fallen following its acknowledge.
-     - Bench run ``reset``: STATUS read in the transfer after START, with the
+     - Bench run ``start_sweep``: STATUS read in the transfer after START, with the
        ``pclk`` phase varied.
    * - DR6
      - serious
@@ -119,7 +120,8 @@ Second reading
        START, and a key stream may begin only when every unit taking part
        shows it.
      - fixed in the specification and the RTL
-     - Bench run ``discard``
+     - Bench run ``keys``: a whole key stream with no START, and a core reset
+       at key beat 10,000
    * - 2
      - An asynchronously asserted reset copy clears the start handshake
        through ordinary D inputs of a running domain, so some registers see
@@ -128,7 +130,7 @@ Second reading
        Every user of a reset is synchronous, and the minimum reset length
        counts the added cycles.
      - fixed in the specification and the RTL
-     - Bench run ``reset`` (APB reset swept around a START), sign-off
+     - Bench run ``apb_reset`` (APB reset swept around a START), sign-off
        ``crossings``
    * - 3
      - The mask banks sit behind the switching gate, which is closed during
