@@ -254,7 +254,17 @@ package ks_bench_pkg;
     bit apb_ready_seen = 0;
     bit apb_slverr_seen = 0;
     logic [31:0] apb_rdata_seen = '0;
+    bit apb_select_seen = 0;
+    bit apb_enable_seen = 0;
     bit apb_pin_seen = 0;
+    logic [31:0] apb_rdata_held = '0;
+    bit apb_rdata_known = 0;
+    longint apb_rdata_checks = 0;
+    logic [31:0] poly_shadow = POLY_RESET;
+    logic [31:0] out_dim_shadow = OUT_DIM_RESET;
+    logic [31:0] decomp_shadow = DECOMP_RESET;
+    bit shadow_known = 0;
+    bit slots_known = 0;
     realtime apb_setup_end = 0;
     int apb_waits = 0;
     bit apb_aborted = 0;
@@ -518,6 +528,12 @@ package ks_bench_pkg;
         check(!acc_valid_seen && !key_valid_seen, "bench drove a stream during an idle window");
         check(!lwe_valid_seen, "m_lwe_tvalid high during an idle window");
       end
+
+      // Check that a waiting pass keeps both input regions gated
+      if (idle_watch && out_of_reset && !outside_pass) begin
+        check(!acc_ready_seen, "s_acc_tready high while a started pass waits with both streams quiet");
+        check(!key_ready_seen, "s_key_tready high while a started pass waits with both streams quiet");
+      end
     endfunction
 
     function logic [255:0] idle_data(logic [255:0] previous);
@@ -600,6 +616,30 @@ package ks_bench_pkg;
         check(!apb_ready_seen, "apb_pready high while the APB domain is in reset");
         check(!apb_slverr_seen, "apb_pslverr high while the APB domain is in reset");
       end
+      if (apb_checks_on)
+        check_read_data_held();
+    endfunction
+
+    // Checks that apb_prdata is 0 in an APB reset and holds between transfers. Nothing is checked while the pin is
+    // low before its fourth edge, because the bench can see the pin one edge later than the synchronizer does.
+    function void check_read_data_held();
+      if (!apb_pin_seen && apb_low_edges >= 4) begin
+        if (apb_rdata_seen !== 32'h0)
+          fail($sformatf("apb_prdata is %08h during the APB reset, expected 0", apb_rdata_seen));
+        apb_rdata_held = '0;
+        apb_rdata_known = 1;
+        reset_shadow();
+      end else if (!apb_pin_seen) begin
+        apb_rdata_known = 0;
+      end else if (apb_select_seen && apb_enable_seen) begin
+        apb_rdata_held = apb_rdata_seen;
+        apb_rdata_known = apb_ready_seen;
+      end else if (apb_rdata_known) begin
+        apb_rdata_checks++;
+        if (apb_rdata_seen !== apb_rdata_held)
+          fail($sformatf("apb_prdata changed to %08h between transfers, expected %08h held", apb_rdata_seen,
+                         apb_rdata_held));
+      end
     endfunction
 
     task apb_engine();
@@ -610,6 +650,8 @@ package ks_bench_pkg;
         apb_ready_seen = ports.apb_pready;
         apb_slverr_seen = ports.apb_pslverr;
         apb_rdata_seen = ports.apb_prdata;
+        apb_select_seen = ports.apb_psel;
+        apb_enable_seen = ports.apb_penable;
         apb_pin_seen = ports.presetn;
       end
     endtask
@@ -623,6 +665,58 @@ package ks_bench_pkg;
       logic [3:0] strobe;
       bit chain;
     } apb_request_t;
+
+    // Register shadow
+
+    function void reset_shadow();
+      poly_shadow = POLY_RESET;
+      out_dim_shadow = OUT_DIM_RESET;
+      decomp_shadow = DECOMP_RESET;
+      shadow_known = 1;
+    endfunction
+
+    // Returns 1 with the value that a transfer to this address must return, where the bench can know it.
+    function bit shadow_value(logic [11:0] address, output logic [31:0] value);
+      value = '0;
+      case (address & 12'hffc)
+        CTRL_ADDR: return 1;
+        STATUS_ADDR, ERROR_ADDR: return 0;
+        POLY_ADDR: value = poly_shadow;
+        OUT_DIM_ADDR: value = out_dim_shadow;
+        DECOMP_ADDR: value = decomp_shadow;
+        INFO_ADDR: begin
+          value = 32'(slots);
+          return slots_known;
+        end
+        default: return 1;
+      endcase
+      return shadow_known;
+    endfunction
+
+    function logic [31:0] merge_write(logic [31:0] old_value, apb_request_t request, logic [31:0] fields);
+      logic [31:0] bytes;
+
+      for (int b = 0; b < 4; b++)
+        bytes[8 * b +: 8] = {8{request.strobe[b]}};
+      return ((old_value & ~bytes) | (request.data & bytes)) & fields;
+    endfunction
+
+    // Checks apb_prdata of a completed transfer, and applies a write that ended without PSLVERR.
+    function void follow_transfer(apb_request_t request, logic [31:0] read_data, bit error);
+      logic [31:0] expected;
+
+      if (shadow_value(request.address, expected) && read_data !== expected)
+        fail($sformatf("%s of %03h: apb_prdata %08h, expected the register's value %08h",
+                       request.write ? "write" : "read", request.address, read_data, expected));
+      if (!request.write || error)
+        return;
+      case (request.address & 12'hffc)
+        POLY_ADDR: poly_shadow = merge_write(poly_shadow, request, 32'h0000_0301);
+        OUT_DIM_ADDR: out_dim_shadow = merge_write(out_dim_shadow, request, 32'h0000_03ff);
+        DECOMP_ADDR: decomp_shadow = merge_write(decomp_shadow, request, 32'h0000_0f07);
+        default: ;
+      endcase
+    endfunction
 
     apb_request_t apb_requests[$];
     int apb_posted = 0;
@@ -683,6 +777,12 @@ package ks_bench_pkg;
             fail($sformatf("APB transfer to %03h took %0d wait states", request.address, apb_waits));
           apb_read_data = apb_rdata_seen;
           apb_error = apb_slverr_seen || apb_aborted;
+
+          // Check the read data of every transfer that completed normally
+          if (apb_aborted && request.write)
+            shadow_known = 0;
+          else if (!apb_aborted && !apb_through_reset)
+            follow_transfer(request, apb_read_data, apb_error);
           apb_completed++;
           ->apb_finished;
 
@@ -912,9 +1012,11 @@ package ks_bench_pkg;
         if (!status[STARTED] || status[DONE])
           fail($sformatf("STATUS during a pass is %s", status_text(status)));
         if (core_cycle > deadline) begin
-          fail($sformatf({"pass %0d did not end within %0d cycles, %0d output beats missing, ",
-                          "%0d of %0d accumulator and %0d of %0d key beats taken"}, pass_count, limit_cycles,
-                         lwe_expected.size(), pass_acc_seen, pass_acc_beats, pass_keys_taken, key_beats(pass_cfg)));
+          // Build the message in two parts, since Verilator prints a concatenated format string as a number
+          fail({$sformatf("pass %0d did not end within %0d cycles, %0d output beats missing, ", pass_count,
+                          limit_cycles, lwe_expected.size()),
+                $sformatf("%0d of %0d accumulator and %0d of %0d key beats taken", pass_acc_seen, pass_acc_beats,
+                          pass_keys_taken, key_beats(pass_cfg))});
           break;
         end
         pclk_cycles(8);
@@ -1053,6 +1155,7 @@ package ks_bench_pkg;
       wait_core_reset_end("initial reset");
       apb_read(INFO_ADDR, info);
       slots = int'(info[3:0]);
+      slots_known = 1;
       note($sformatf("INFO.SLOTS = %0d", slots));
       if (slots < 3 || slots > 5) begin
         fail($sformatf("INFO.SLOTS is %0d, outside 3 to 5", slots));
@@ -1076,6 +1179,7 @@ package ks_bench_pkg;
       if (failures == 0) begin
         note($sformatf("%0d accumulator, %0d key and %0d output beats, %0d STARTs read back", acc_taken, key_taken,
                        lwe_taken, start_reads));
+        note($sformatf("apb_prdata checked to hold in %0d pclk cycles between transfers", apb_rdata_checks));
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL %s", first_failure);

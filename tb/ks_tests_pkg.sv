@@ -233,6 +233,31 @@ package ks_tests_pkg;
       end
       run_pass(quick);
 
+      // Hold LWE out off until after the reset
+      lwe_hold = 1;
+      prepare_pass(quick);
+      launch_pass();
+      while (!lwe_valid_seen)
+        core_cycles(1);
+      core_cycles(5);
+      core_reset_now("reset with LWE out held off until after it");
+      core_cycles(20);
+      lwe_hold = 0;
+      flush_streams();
+      run_pass(quick);
+
+      // Reset in a gap of the key stream, once the key FIFO has drained
+      prepare_pass(quick);
+      launch_pass();
+      while (pass_keys_taken < 400)
+        core_cycles(1);
+      key_stall_percent = 100;
+      core_cycles(200);
+      core_reset_now("reset in a gap of the key stream");
+      key_stall_percent = 0;
+      flush_streams();
+      run_pass(quick);
+
       // Send a stale key beat before an idle reset
       note("one extra key beat, then a core reset while idle");
       queue_extra_keys(1);
