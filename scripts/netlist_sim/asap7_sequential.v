@@ -2,7 +2,7 @@
 
 // These replace the kit's sequential models in netlist simulation. The
 // kit's registers are UDPs that change Q in the active region, so behind a
-// zero-delay clock buffer they race with their neighbours, and Verilator
+// zero-delay clock buffer they race with their neighbors, and Verilator
 // does not read UDP tables. Every register here updates with a nonblocking
 // assignment, so the whole clock tree sees its edge before any data moves.
 
@@ -13,13 +13,6 @@ module name (QN, D, CLK); \
   output reg QN; \
   input D, CLK; \
   always @(posedge CLK) QN <= ~D; \
-endmodule
-
-`define ASAP7_DFFHQ(name) \
-module name (Q, D, CLK); \
-  output reg Q; \
-  input D, CLK; \
-  always @(posedge CLK) Q <= D; \
 endmodule
 
 `define ASAP7_SDFH(name) \
@@ -36,13 +29,6 @@ module name (Q, D, CLK); \
   always @(CLK or D) if (!CLK) Q <= D; \
 endmodule
 
-`define ASAP7_DHL(name) \
-module name (Q, D, CLK); \
-  output reg Q; \
-  input D, CLK; \
-  always @(CLK or D) if (CLK) Q <= D; \
-endmodule
-
 `define ASAP7_ICG(name) \
 module name (GCLK, ENA, SE, CLK); \
   output GCLK; \
@@ -56,7 +42,6 @@ endmodule
 `ASAP7_DFFHQN(DFFHQNx1_ASAP7_75t_R)
 `ASAP7_DFFHQN(DFFHQNx2_ASAP7_75t_R)
 `ASAP7_DFFHQN(DFFHQNx3_ASAP7_75t_R)
-`ASAP7_DFFHQ(DFFHQx4_ASAP7_75t_R)
 
 // Scan registers
 `ASAP7_SDFH(SDFHx1_ASAP7_75t_R)
@@ -64,13 +49,10 @@ endmodule
 `ASAP7_SDFH(SDFHx3_ASAP7_75t_R)
 `ASAP7_SDFH(SDFHx4_ASAP7_75t_R)
 
-// Latches
+// Lockup latches
 `ASAP7_DLL(DLLx1_ASAP7_75t_R)
 `ASAP7_DLL(DLLx2_ASAP7_75t_R)
 `ASAP7_DLL(DLLx3_ASAP7_75t_R)
-`ASAP7_DHL(DHLx1_ASAP7_75t_R)
-`ASAP7_DHL(DHLx2_ASAP7_75t_R)
-`ASAP7_DHL(DHLx3_ASAP7_75t_R)
 
 // Clock gates
 `ASAP7_ICG(ICGx1_ASAP7_75t_R)

@@ -34,6 +34,8 @@ module scan_shift_tb;
   integer failures;
   integer missing;
   integer value;
+  string measured;
+  string first;
   reg expected;
 
   // Shift mode with both clock ports on the tester clock
@@ -151,7 +153,7 @@ module scan_shift_tb;
         if (measured_length[chain] < 0 && observed[cycle][chain] !== resting[chain] && cycle < 2 * flush_cycles)
           measured_length[chain] = cycle - flush_cycles + 1;
         source = cycle - length[chain] + 1;
-        expected = (source >= 0 ? history[source][chain] : 1'b0) ^ inversion[chain][0];
+        expected = history[source][chain] ^ inversion[chain][0];
         if (observed[cycle][chain] !== expected) begin
           if (first_mismatch[chain] < 0)
             first_mismatch[chain] = cycle;
@@ -161,15 +163,23 @@ module scan_shift_tb;
       if (resting[chain] !== (1'b0 ^ inversion[chain][0]) || measured_length[chain] != length[chain] ||
           mismatches[chain] != 0)
         failures = failures + 1;
-      $display("scan: chain %0d, %0d registers listed, %0d measured, output after zeros %b (expected %0d), %0d of %0d bits wrong%s",
-               chain, length[chain], measured_length[chain], resting[chain], inversion[chain][0], mismatches[chain],
-               total_cycles - flush_cycles, first_mismatch[chain] < 0 ? "" : $sformatf(", first at cycle %0d", first_mismatch[chain]));
+      if (measured_length[chain] < 0)
+        measured = "no";
+      else
+        measured = $sformatf("%0d", measured_length[chain]);
+      if (first_mismatch[chain] < 0)
+        first = "";
+      else
+        first = $sformatf(", first at cycle %0d", first_mismatch[chain]);
+      $display("scan: chain %0d, %0d registers listed, %0s measured, output after zeros %b (expected %0d), %0d of %0d bits wrong%0s",
+               chain, length[chain], measured, resting[chain], inversion[chain][0], mismatches[chain],
+               total_cycles - flush_cycles, first);
     end
 
     if (failures == 0)
       $display("scan: every chain shifts its pattern through");
     else
-      $display("scan: %0d chains fail", failures);
+      $display("scan: %0d of %0d chains fail", failures, CHAINS);
     $display("SCAN SHIFT %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
   end

@@ -1,0 +1,78 @@
+# Own sign-off checks
+
+CHECKS_WORK ?= build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_DB ?= $(or $(BUILD),build/yumberry_ks)/7_dplace.odb
+
+# Scan shift through every chain, on a given netlist or else the database's
+SCAN_SHIFT_DB ?= $(CHECKS_DB)
+SCAN_SHIFT_NETLIST ?=
+SCAN_CHAINS ?= $(or $(BUILD),build/yumberry_ks)/scan_chains.txt
+
+# Idle power against full load, the specification's 15%
+IDLE_POWER_DB ?= $(CHECKS_DB)
+IDLE_POWER_SPEF ?=
+IDLE_POWER_LIMIT ?= 0.15
+
+# SLVT share of the standard cells, the specification's 35%
+SLVT_DB ?= $(CHECKS_DB)
+SLVT_LIMIT ?= 0.35
+
+.PHONY: check-scan-shift check-four-state check-idle-power check-slvt test-own-checks
+
+check-scan-shift:
+	$(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py --database $(SCAN_SHIFT_DB) \
+	    $(if $(SCAN_SHIFT_NETLIST),--netlist $(SCAN_SHIFT_NETLIST)) --chains $(SCAN_CHAINS) --work $(CHECKS_WORK)/scan_shift
+
+check-four-state:
+	$(CHECKS_PYTHON) scripts/four_state/four_state.py --work $(CHECKS_WORK)/four_state
+
+check-idle-power:
+	$(CHECKS_PYTHON) scripts/idle_power/idle_power.py --database $(IDLE_POWER_DB) \
+	    --spef "$(IDLE_POWER_SPEF)" --limit $(IDLE_POWER_LIMIT) --work $(CHECKS_WORK)/idle_power
+
+check-slvt:
+	DATABASE=$(SLVT_DB) SLVT_LIMIT=$(SLVT_LIMIT) openroad -no_splash -threads 4 -exit scripts/slvt_share.tcl
+
+# Run one bad case, which must end in its check's FAIL line
+define expect_failure
+	@echo "test: $(1) must fail"
+	@mkdir -p $(CHECKS_WORK)/cases
+	@if $(2) > $(CHECKS_WORK)/cases/$(1).log 2>&1; then \
+	    tail -5 $(CHECKS_WORK)/cases/$(1).log; \
+	    echo "test: $(1) passed its check, which is wrong"; exit 1; \
+	fi
+	@grep -q "^check-.*: FAIL" $(CHECKS_WORK)/cases/$(1).log || \
+	    { tail -5 $(CHECKS_WORK)/cases/$(1).log; echo "test: $(1) stopped before its check"; exit 1; }
+	@grep -E "$(3)" $(CHECKS_WORK)/cases/$(1).log | sed 's/^/test:   /'
+	@echo "test: $(1) failed its check"
+endef
+
+# Every bad case in tests/cases must fail its check
+test-own-checks:
+	@mkdir -p $(CHECKS_WORK)/cases
+	@DATABASE=$(SCAN_SHIFT_DB) NETLIST=$(CHECKS_WORK)/cases/scan_shift_good.v \
+	    openroad -no_splash -threads 4 -exit scripts/netlist_sim/write_netlist.tcl > $(CHECKS_WORK)/cases/netlist.log 2>&1
+	@for mode in swap cut; do \
+	    $(CHECKS_PYTHON) tests/cases/scan_shift_break.py $$mode $(CHECKS_WORK)/cases/scan_shift_good.v \
+	        $(SCAN_CHAINS) $(CHECKS_WORK)/cases/scan_shift_$$mode.v || exit 1; \
+	done
+	$(call expect_failure,scan_shift_swap,$(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py \
+	    --netlist $(CHECKS_WORK)/cases/scan_shift_swap.v --chains $(SCAN_CHAINS) \
+	    --work $(CHECKS_WORK)/cases/scan_shift_swap,first at cycle|chains fail)
+	$(call expect_failure,scan_shift_cut,$(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py \
+	    --netlist $(CHECKS_WORK)/cases/scan_shift_cut.v --chains $(SCAN_CHAINS) \
+	    --work $(CHECKS_WORK)/cases/scan_shift_cut,first at cycle|chains fail)
+	$(call expect_failure,four_state_short_reset,$(CHECKS_PYTHON) scripts/four_state/four_state.py \
+	    --case tests/cases/four_state_short_reset.txt --work $(CHECKS_WORK)/cases/four_state_short_reset,unknown values)
+	$(call expect_failure,four_state_no_reset,$(CHECKS_PYTHON) scripts/four_state/four_state.py \
+	    --patch tests/cases/four_state_no_reset.patch --work $(CHECKS_WORK)/cases/four_state_no_reset,unknown values)
+	$(call expect_failure,idle_power_idle_window,$(CHECKS_PYTHON) scripts/idle_power/idle_power.py \
+	    --database $(IDLE_POWER_DB) --spef "$(IDLE_POWER_SPEF)" --limit $(IDLE_POWER_LIMIT) \
+	    --work $(CHECKS_WORK)/idle_power --case tests/cases/idle_power_idle_window.txt,of full load)
+	$(call expect_failure,idle_power_lowered_limit,$(CHECKS_PYTHON) scripts/idle_power/idle_power.py \
+	    --database $(IDLE_POWER_DB) --spef "$(IDLE_POWER_SPEF)" --limit $(IDLE_POWER_LIMIT) \
+	    --work $(CHECKS_WORK)/idle_power --case tests/cases/idle_power_lowered_limit.txt,of full load)
+	$(call expect_failure,slvt_swapped,DATABASE=$(SLVT_DB) SLVT_LIMIT=$(SLVT_LIMIT) EDIT=tests/cases/slvt_swapped.tcl \
+	    openroad -no_splash -threads 4 -exit scripts/slvt_share.tcl,SLVT share)
+	@echo "test: every bad case failed its check"
