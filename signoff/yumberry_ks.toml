@@ -44,3 +44,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the flow after placement"
+
+# the only latches are the scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register is wider than 12 bits, so the upper read data bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addressing, protection ignored, the transfer answered from the setup phase, and no register field above bit 11, as the interface specification states"
+
+# crossings between apb_clk and core_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+reason = "asynchronous reset pins, each synchronized into both domains by two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.start_req", "u_cdc.start_ack", "u_ingress.acc_last_error", "u_key_fifo.key_last_error", "u_sequencer.pass_busy"]
+reason = "start request and acknowledge, core busy and the two TLAST error levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_*"]
+reason = "configuration registers, stable from START to the end of the pass and captured by the core with the synchronized start request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out*"]
+reason = "a scan chain that ends on an APB register drives scan_out, which carries data only in shift mode, where both clock ports take the tester clock"
