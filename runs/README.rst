@@ -50,3 +50,13 @@ taps and fill left out.
      - n/a
      - 42,226
      - `R2 <r02_first_placement.rst>`_
+   * - R4
+     - 35aab76
+     - global route; detailed route failed (DRT-0255)
+     - -9.1
+     - -79.1
+     - 16.9 (SS), 9.2 (FF)
+     - 0
+     - n/a
+     - 48,071
+     - `R4 <r04_clock_tree_and_global_route.rst>`_
