@@ -103,7 +103,34 @@ $(BUILD)/9_grt.odb: $(call sums,$(BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_SETUP
 $(BUILD)/final.odb: $(call sums,$(BUILD)/9_grt.odb flow/10_route.tcl flow/slices.tcl $(CORNER_SETUP))
 	$(call openroad_stage,10_route)
 
-.PHONY: synth floorplan pdn scan gplace stitch repair place cts grt route
+# GDS stream of the routed DEF
+PYTHON_EXE ?= python3
+$(BUILD)/final.gds: $(call sums,$(BUILD)/final.odb flow/11_gds.py)
+	@mkdir -p $(LOGS)
+	@echo "make: 11_gds"
+	@$(PYTHON_EXE) flow/11_gds.py $(BUILD)/final.def $@ > $(LOGS)/11_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/11_gds.log; exit 1; }
+	@tail -1 $(LOGS)/11_gds.log
+
+# Hand-off views, one session a corner
+VIEWS := $(BUILD)/views
+define views_corner
+	@mkdir -p $(LOGS)
+	@echo "make: 12_views $(1)"
+	@start=$$(date +%s); \
+	CORNERS=$(1) openroad -no_splash -exit flow/12_views.tcl > $(LOGS)/12_views_$(1).log 2>&1 \
+	    || { tail -20 $(LOGS)/12_views_$(1).log; exit 1; }; \
+	echo "12_views_$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/12_views_$(1).time; \
+	cat $(LOGS)/12_views_$(1).time
+endef
+
+$(VIEWS)/$(DESIGN)_ss.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP))
+	$(call views_corner,ss)
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP)) $(VIEWS)/$(DESIGN)_ss.lib
+	$(call views_corner,ff)
+
+.PHONY: synth floorplan pdn scan gplace stitch repair place cts grt route gds views
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -115,6 +142,8 @@ place: $(BUILD)/7_dplace.odb
 cts: $(BUILD)/8_cts.odb
 grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 
 # Floorplan and scan targets on a database, by default the latest placed one
 PLACED ?= $(BUILD)/7_dplace.odb
@@ -185,3 +214,44 @@ ci-function:
 ci: ci-function
 	$(MAKE) ci-place
 	$(MAKE) test-check-slices
+
+# Core clock skew at SS and FF, one session a corner
+SKEWED ?= $(BUILD)/final.odb
+.PHONY: check-clock-skew test-check-clock-skew
+check-clock-skew: $(SKEWED)
+	DATABASE=$(SKEWED) CORNERS=ss openroad -no_splash -exit scripts/clock_skew.tcl
+	DATABASE=$(SKEWED) CORNERS=ff openroad -no_splash -exit scripts/clock_skew.tcl
+
+# The check must fail once one register's clock comes late
+test-check-clock-skew: $(BUILD)/8_cts.odb
+	@mkdir -p $(LOGS)
+	@echo "test: tests/cases/clock_skew_delayed.tcl must fail"
+	@if DATABASE=$(BUILD)/8_cts.odb CORNERS=ss EDIT=tests/cases/clock_skew_delayed.tcl \
+	    openroad -no_splash -exit scripts/clock_skew.tcl > $(LOGS)/test_clock_skew_delayed.log 2>&1; then \
+	    echo "test: the delayed clock passed the check, which is wrong"; exit 1; \
+	fi
+	@grep "FAIL core_clk skew" $(LOGS)/test_clock_skew_delayed.log
+	@echo "test: the delayed clock failed the check"
+
+# Sign-off: the whole flow to GDS and views, the sign-off run, then every
+# own check. The checks all run, and each failure is listed at the end.
+# The checks are called as plain make, not $(MAKE), so that make -n prints
+# this recipe instead of running sign-off.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := check-floorplan check-slices check-clock-skew \
+    test-check-floorplan test-check-slices test-check-clock-skew
+.PHONY: signoff
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    make --no-print-directory $$check PLACED=$(BUILD)/final.odb SLICED=$(BUILD)/final.odb \
+	        SKEWED=$(BUILD)/final.odb CHECKS_DB=$(BUILD)/final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Checks kept by the verification side add their targets to SIGNOFF_CHECKS
+-include scripts/checks.mk

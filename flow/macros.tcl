@@ -22,6 +22,21 @@ proc micron {value} {
 proc place_fixed {inst x y orientation} {
     $inst setOrient $orientation
     $inst setLocation [micron $x] [micron $y]
+
+    # Lower the macro onto the M4 track grid. Its pins are M4 squares one
+    # track wide, and off the tracks the detailed router finds no path to
+    # some of them (DRT-0255).
+    set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            break
+        }
+    }
+    set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $pitch}]
+    $inst setLocation [micron $x] [expr {[micron $y] - $offset}]
     $inst setPlacementStatus LOCKED
     set box [$inst getBBox]
     puts [format "macros: %-40s %s at (%.3f, %.3f)" [$inst getName] $orientation \

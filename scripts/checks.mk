@@ -20,6 +20,9 @@ SLVT_LIMIT ?= 0.35
 
 .PHONY: check-scan-shift check-four-state check-idle-power check-slvt test-own-checks
 
+# Run them all in make signoff
+SIGNOFF_CHECKS += check-scan-shift check-four-state check-idle-power check-slvt test-own-checks
+
 check-scan-shift:
 	$(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py --database $(SCAN_SHIFT_DB) \
 	    $(if $(SCAN_SHIFT_NETLIST),--netlist $(SCAN_SHIFT_NETLIST)) --chains $(SCAN_CHAINS) --work $(CHECKS_WORK)/scan_shift

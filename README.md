@@ -16,43 +16,59 @@ key FIFO macros in the north-east over the eight bit-sliced MAC columns
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through detailed placement are complete at full size. The clock tree,
-routing, GDS, the hand-off views and a full `signoff run` are not done yet.
+The design is **not signed off**. The RTL (frozen at commit eed7f80),
+testbench, constraints and the flow through global route are complete at
+full size, and CI passes. The detailed route, GDS and hand-off views are
+scripted, but no complete `signoff run` of the routed block exists yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | WNS -4.1 ps placed, ideal clock | run R3 |
+| Core clock, setup at SS | 943 ps, WNS >= 0 | WNS -9.1 ps after global route | run R4 |
 | APB clock, setup at SS | 5 ns | WNS +1,823 ps placed | run R3 |
-| Hold at SS and FF | >= 0 | not measured (no clock tree yet) | |
+| Hold at SS and FF | >= 0 | +16.9 ps (SS), +9.2 ps (FF) after global route | run R4 |
 | Pass at the mission point | <= 34,767 cycles | 33,809 | bench `workload`, commit eed7f80 |
 | Switching at the mission point | <= 32,800 cycles | 32,783 | bench `workload`, commit eed7f80 |
-| Standard cells as placed | about 48,000 | 42,226 before tree and hold repair | run R3 |
-| SLVT share | <= 35% | 10.8% | run R3 |
+| Standard cells as placed | about 48,000 | 48,071 after tree and hold repair | run R4 |
+| SLVT share | <= 35% | 11.2% | run R4 |
 | Starting utilization | 54% | 54.0% | run R3 |
-| Outline | 1.5:1 | 182.25 x 120.96 um core | run R3 |
-| Core clock skew | <= 80 ps | not measured | |
-| Idle power | <= 15% of full load | not measured | |
+| Outline | 1.5:1 | 184.41 x 123.12 um die | run R4 |
+| Global route overflow | 0 | 0 | run R4 |
+| Core clock skew | <= 80 ps | not measured on a routed block | |
+| Idle power | <= 15% of full load | 4.77% in both idle states, after the tree, estimated parasitics | `check-idle-power` on 8_cts.odb |
 | Static IR drop | <= 3% per rail | not measured | |
 | Slice placement | every register within 2 um | 2,304 of 2,304 on their slots, placed | run R2 |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, commit ffa147d |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI, commit ffa147d |
 
-The figures come from commit eed7f80. Run records are in [runs/](runs/README.rst).
+The figures come from the commits and runs named in the table. Run
+records are in [runs/](runs/README.rst). The SRAM macros have a typical
+timing view only, so every figure that passes through them is an estimate
+with a 10% derate.
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface and design review (`doc/`);
-- reference model and self-checking testbench, eleven runs passing on the RTL;
-- full RTL at 4 slots, every unit of the plan at full size;
+- specification, interface, integration notes and design review (`doc/`);
+- reference model and self-checking testbench, eleven runs passing on the
+  RTL and on the synthesized netlist from random and all-ones starts, with
+  100% line and branch coverage and the mutant bars met;
+- full RTL at 4 slots, every unit of the plan at full size, frozen at
+  commit eed7f80 (from then on an RTL change needs a reason from a report,
+  a review or a failing test);
 - constraints for the functional and shift modes;
-- flow through detailed placement, with the floorplan, macro, pin, power
-  grid, scan and slice-placement scripts, and sign-off's early checks
-  passing on the placed database.
+- the flow through global route: floorplan, macro, pin, power grid, scan,
+  slice-placement, clock tree and hold repair scripts, with sign-off's
+  early checks and the structure and crossing checks passing;
+- own checks, each seen failing on a bad input: floorplan and scan
+  targets, slice placement, scan shift through all eight chains, four-state
+  reset, idle power, SLVT share, clock skew.
 
-Open (each is listed in `signoff/pending`):
-- clock tree, routing, GDS and hand-off views;
-- the full sign-off run in both modes;
-- mutants: 25 of 30 caught over all modules against a bar of 26;
+Open (listed in `signoff/pending`):
+- the routed block, its GDS, the hand-off views and the full sign-off run
+  in both modes (`make signoff`); the first complete detailed route came
+  too late for a full run;
+- setup at SS is 9 ps short after global route, on key stream input paths
+  whose slice registers are clocked 84 ps before the mean arrival;
 - the locked limits give `cells = 96000`, twice the 48,000 standard cells
   that the customer's requirements state.
 
@@ -66,7 +82,8 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, then the flow through scan stitching with the floorplan, scan and constraint checks and sign-off's early checks |
-| `make place` | Synthesis to detailed placement in `build/yumberry_ks/` |
+| `make place`, `make route`, `make gds`, `make views` | The flow stage by stage in `build/yumberry_ks/` |
+| `make signoff` | The whole flow to GDS and views, `signoff run`, and every own check |
 | `make check-floorplan`, `make check-slices` | Floorplan, scan and slice-placement checks on the placed database |
 | `make picture` | Layout picture of a database |
 
