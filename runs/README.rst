@@ -60,3 +60,13 @@ taps and fill left out.
      - n/a
      - 48,071
      - `R4 <r04_clock_tree_and_global_route.rst>`_
+   * - R5
+     - 7fbbfb2
+     - detailed route, GDS
+     - +32.1
+     - 0.0
+     - -74.3 (SS), -62.0 (FF)
+     - 0
+     - 0 (router)
+     - 48,235
+     - `R5 <r05_first_route.rst>`_

@@ -73,12 +73,12 @@ from = ["u_apb_regs.start_req", "u_cdc.start_ack", "u_ingress.acc_last_error", "
 reason = "start request and acknowledge, core busy and the two TLAST error levels, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.cfg_*"]
-reason = "configuration registers, stable from START to the end of the pass and captured by the core with the synchronized start request"
-
-[[crossing]]
 scheme = "other"
 from = ["u_apb_regs.*"]
 to = ["scan_out*"]
 reason = "a scan chain that ends on an APB register drives scan_out, which carries data only in shift mode, where both clock ports take the tester clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_*"]
+reason = "configuration registers, stable from START to the end of the pass and captured by the core with the synchronized start request"

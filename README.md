@@ -8,35 +8,36 @@ broadcasts to eight such units. It is hardened as one flat ASAP7 block at
 943 ps (1.06 GHz) with eight SRAM macros, and eight copies stand in a row
 along the fabric.
 
-![Placed block](runs/r03_placed.png)
+![Routed block](runs/r05_routed.png)
 
-The picture is the placed block of run R3: mask banks in the north-west,
+The picture is the routed block of run R5: mask banks in the north-west,
 key FIFO macros in the north-east over the eight bit-sliced MAC columns
 (registers in orange).
 
 ## Status
 
 The design is **not signed off**. The RTL (frozen at commit eed7f80),
-testbench, constraints and the flow through global route are complete at
-full size, and CI passes. The detailed route, GDS and hand-off views are
-scripted, but no complete `signoff run` of the routed block exists yet.
+testbench, constraints and the flow to a routed block and its GDS are
+complete at full size, and CI passes. Sign-off's layout and timing groups
+were run on the routed block (run R5). No complete `signoff run` exists
+yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 | WNS -9.1 ps after global route | run R4 |
+| Core clock, setup at SS and FF, both modes | 943 ps, WNS >= 0 | met | sign-off `slack`, run R5 |
 | APB clock, setup at SS | 5 ns | WNS +1,823 ps placed | run R3 |
-| Hold at SS and FF | >= 0 | +16.9 ps (SS), +9.2 ps (FF) after global route | run R4 |
+| Hold at SS and FF | >= 0 | func -12 ps (one scan_in path), shift -335 ps (synchronizer inputs) | sign-off `slack`, run R5 |
 | Pass at the mission point | <= 34,767 cycles | 33,809 | bench `workload`, commit eed7f80 |
 | Switching at the mission point | <= 32,800 cycles | 32,783 | bench `workload`, commit eed7f80 |
-| Standard cells as placed | about 48,000 | 48,071 after tree and hold repair | run R4 |
-| SLVT share | <= 35% | 11.2% | run R4 |
+| Standard cells as placed | about 48,000 | 48,235 routed | run R5 |
+| SLVT share | <= 35% | 10.0% | `check-slvt`, run R5 |
 | Starting utilization | 54% | 54.0% | run R3 |
 | Outline | 1.5:1 | 184.41 x 123.12 um die | run R4 |
-| Global route overflow | 0 | 0 | run R4 |
-| Core clock skew | <= 80 ps | not measured on a routed block | |
+| Global route overflow, routing | 0 | 0 overflow, 0 router markers, no open or short | run R4, sign-off `routing` on R5 |
+| Core clock skew | <= 80 ps | 105.0 ps at SS | `check-clock-skew`, run R5 |
 | Idle power | <= 15% of full load | 4.77% in both idle states, after the tree, estimated parasitics | `check-idle-power` on 8_cts.odb |
 | Static IR drop | <= 3% per rail | not measured | |
-| Slice placement | every register within 2 um | 2,304 of 2,304 on their slots, placed | run R2 |
+| Slice placement | every register within 2 um | 2,304 of 2,304 on their slots, routed | `check-slices`, run R5 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, commit ffa147d |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | CI, commit ffa147d |
 
@@ -64,13 +65,19 @@ Closed:
   reset, idle power, SLVT share, clock skew.
 
 Open (listed in `signoff/pending`):
-- the routed block, its GDS, the hand-off views and the full sign-off run
-  in both modes (`make signoff`); the first complete detailed route came
-  too late for a full run;
-- setup at SS is 9 ps short after global route, on key stream input paths
-  whose slice registers are clocked 84 ps before the mean arrival;
+- the full sign-off run (`make signoff`): gate-level simulation of the
+  final netlist, equivalence, power, IR drop, DRC, LVS and the hand-off
+  views were not run on the routed block yet;
+- hold in shift mode at the synchronizer inputs, and one scan_in hold path
+  in functional mode (-12 ps);
+- two pins over the slew limit, and 33 APB ports without a port buffer;
+- core clock skew of 105 ps at SS against 80 ps;
 - the locked limits give `cells = 96000`, twice the 48,000 standard cells
   that the customer's requirements state.
+
+Sign-off on run R5 passed size, structure, crossings, placement, grid,
+macros, parasitics, corners, routing, clocks, constrained, exceptions and
+sdc.
 
 ## Use
 
