@@ -1,8 +1,6 @@
 # Detailed route
 source flow/corners.tcl
 load_design $build/9_grt.odb
-set ::clock_tree_built 1
-read_constraints
 set_wire_parasitics
 set_signal_layers
 set block [ord::get_db_block]
@@ -45,9 +43,21 @@ write_db $build/final.odb
 write_def $build/final.def
 puts "route: wrote $build/final.odb and $build/final.def"
 
+# Extract, then annotate every timing corner from the SPEF. The
+# extractor's own corner reaches no timing corner, which would leave every
+# wire without parasitics.
 puts "route: extracting parasitics"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
+
+# Read the constraints once the parasitics are in, since the port budgets
+# count from the mean clock arrival that they give
+set ::clock_tree_built 1
+read_constraints
 report_stage 10_route
 report_worst_paths 10_route
 set report [open $reports/10_route.txt a]

@@ -65,7 +65,7 @@ taps and fill left out.
      - detailed route, GDS
      - +32.1
      - 0.0
-     - -74.3 (SS), -62.0 (FF)
+     - -12 (func), -335 (shift), sign-off
      - 0
      - 0 (router)
      - 48,235

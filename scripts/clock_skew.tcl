@@ -42,9 +42,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     puts "skew: reading parasitics from $::env(SPEF)"
     read_spef $::env(SPEF)
 } elseif {$routed} {
+    # Annotate the extraction through a SPEF, since the extractor's own
+    # corner reaches no timing corner
     puts "skew: extracting parasitics"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $database] skew_$corners.spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     puts "skew: estimating parasitics from placement"
     estimate_parasitics -placement
