@@ -36,6 +36,10 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+# Buffer every port, so that no port meets logic directly and the output
+# ports are driven by a buffer sized for their load
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Give every tie-off load its own tie cell. The write masks of the four
 # FIFO macros share one TIEHI, and that 256-pin net along their pin faces
 # leaves the detailed router no path to the neighbouring pins (DRT-0255).

@@ -1,8 +1,6 @@
 # Global route
 source flow/corners.tcl
 load_design $build/8_cts.odb
-set ::clock_tree_built 1
-read_constraints
 set_wire_parasitics
 set_signal_layers
 set block [ord::get_db_block]
@@ -18,7 +16,11 @@ global_route -verbose -congestion_report_file $reports/9_grt_congestion.rpt
 # library has no diode, so a clean check is expected and nothing is repaired.
 check_antennas -report_file $reports/9_grt_antenna.txt
 
+# Read the constraints once the routes give parasitics, since the port
+# budgets count from the mean clock arrival that they give
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
 report_stage 9_grt_routed
 report_worst_paths 9_grt_routed
 
@@ -26,7 +28,8 @@ report_worst_paths 9_grt_routed
 set_repair_cells
 puts "grt: repairing on the global routes"
 global_route -start_incremental
-repair_design
+# Keep 10% slew margin, which the extracted wires of the port nets take up
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement

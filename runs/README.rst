@@ -70,3 +70,13 @@ taps and fill left out.
      - 0 (router)
      - 48,235
      - `R5 <r05_first_route.rst>`_
+   * - R6
+     - this commit
+     - detailed route, GDS, views
+     - +0.1
+     - n/a
+     - -0.25 (func FF), -336 (shift), sign-off
+     - 0
+     - 0 (router)
+     - 48,745 (global route)
+     - `R6 <r06_port_buffers_and_gates.rst>`_
