@@ -26,7 +26,7 @@ yet.
 |---|---|---|---|
 | Core clock, setup at SS and FF, both modes | 943 ps, WNS >= 0 | met | sign-off `slack`, run R5 |
 | APB clock, setup at SS | 5 ns | WNS +1,823 ps placed | run R3 |
-| Hold at SS and FF | >= 0 | func -12 ps (one scan_in path), shift -335 ps (synchronizer inputs) | sign-off `slack`, run R5 |
+| Hold at SS and FF | >= 0 | func -0.25 ps at FF (one scan input), shift -336 ps (synchronizer inputs) | sign-off `slack`, run R6 |
 | Pass at the mission point | <= 34,767 cycles | 33,809 | bench `workload`, commit eed7f80 |
 | Switching at the mission point | <= 32,800 cycles | 32,783 | bench `workload`, commit eed7f80 |
 | Standard cells as placed | about 48,000 | 48,235 routed | run R5 |
@@ -34,7 +34,7 @@ yet.
 | Starting utilization | 54% | 54.0% | run R3 |
 | Outline | 1.5:1 | 184.41 x 123.12 um die | run R4 |
 | Global route overflow, routing | 0 | 0 overflow, 0 router markers, no open or short | run R4, sign-off `routing` on R5 |
-| Core clock skew | <= 80 ps | 61.0 ps at SS, 38.1 ps at FF | `check-clock-skew`, run R5 |
+| Core clock skew | <= 80 ps | 58.9 ps at SS, 39.5 ps at FF | `check-clock-skew`, run R6 |
 | Idle power | <= 15% of full load | 4.77% in both idle states, after the tree, estimated parasitics | `check-idle-power` on 8_cts.odb |
 | Static IR drop | <= 3% per rail | not measured | |
 | Slice placement | every register within 2 um | 2,304 of 2,304 on their slots, routed | `check-slices`, run R5 |
@@ -68,13 +68,13 @@ Open (listed in `signoff/pending`):
 - the full sign-off run (`make signoff`): gate-level simulation of the
   final netlist, equivalence, power, IR drop, DRC, LVS and the hand-off
   views were not run on the routed block yet;
-- hold in shift mode at the synchronizer inputs, and one scan_in hold path
-  in functional mode (-12 ps);
-- two pins over the slew limit, and 33 APB ports without a port buffer;
+- hold in shift mode at the synchronizer inputs (-336 ps), and one scan
+  input hold path in functional mode (-0.25 ps at FF, run R6); setup is met
+  by only 0.1 ps at SS;
 - the locked limits give `cells = 96000`, twice the 48,000 standard cells
   that the customer's requirements state.
 
-Sign-off on run R5 passed size, structure, crossings, placement, grid,
+Sign-off on runs R5 and R6 passed (electrical too on R6) size, structure, crossings, placement, grid,
 macros, parasitics, corners, routing, clocks, constrained, exceptions and
 sdc.
 
