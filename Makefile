@@ -244,6 +244,19 @@ test-check-clock-skew: $(BUILD)/8_cts.odb
 	@grep "FAIL core_clk skew" $(LOGS)/test_clock_skew_delayed.log
 	@echo "test: the delayed clock failed the check"
 
+# Scan enable tree, arrival, slew and load at every SE pin, by mode and corner
+SCAN_ENABLE_DB ?= $(BUILD)/final.odb
+SCAN_ENABLE_SPEF ?= $(BUILD)/final.spef
+.PHONY: report-scan-enable
+report-scan-enable: $(SCAN_ENABLE_DB)
+	@mkdir -p $(LOGS)
+	@for mode in func shift; do for corner in ss ff; do \
+	    log=$(LOGS)/scan_enable_$${mode}_$$corner.log; \
+	    DATABASE=$(SCAN_ENABLE_DB) SPEF=$(SCAN_ENABLE_SPEF) MODE=$$mode CORNERS=$$corner \
+	        openroad -no_splash -exit scripts/scan_enable.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep "^scan_en: $$mode $$corner:" $$log || { tail -5 $$log; exit 1; }; \
+	done; done
+
 # Sign-off: the whole flow to GDS and views, the sign-off run, then every
 # own check. The checks all run, and each failure is listed at the end.
 # The checks are called as plain make, not $(MAKE), so that make -n prints

@@ -9,14 +9,11 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 150 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
-# Hold scan enable high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/common.sdc
 
 # Port budgets
 # Give every port 30% of the shift period (3 ns) both ways. The tester
-# drives and samples the ports with that margin. scan_en is constant here.
+# drives and samples the ports with that margin.
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {s_acc_tvalid s_acc_tdata[*] s_acc_tlast s_key_tvalid s_key_tdata[*] s_key_tlast m_lwe_tready scan_in[*]}]
 set core_outputs [get_ports {s_acc_tready s_key_tready m_lwe_tvalid m_lwe_tdata[*] m_lwe_tid[*] m_lwe_tuser[*] m_lwe_tlast scan_out[*]}]
@@ -25,6 +22,14 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set_input_delay {*}$core 0 [get_ports core_rst_n]
+
+# Scan enable
+# Leave scan_en free and give it the tester's 3 ns, so that its tree to
+# about 6,250 SE pins is timed at the shift period into the first shift
+# edge after it rises and the capture edge after it falls, at every corner,
+# and its slew and load are held to Liberty's limits.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 set apb [at_mean_arrival apb_clk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
@@ -36,13 +41,13 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 set_input_delay {*}$apb 0 [get_ports presetn]
 
 # Crossings
-# Drop hold from apb_clk to core_clk. Scan enable holds every scan
-# flip-flop on its scan input, so the functional apb_clk to core_clk
-# paths end on D pins that capture nothing in this mode. The stitching
-# puts each chain's core_clk registers first, so every chain that changes
-# clock passes from core_clk to apb_clk through a lockup latch, and no
-# shift path runs from apb_clk to core_clk. Setup stays timed at the
-# shift period.
+# Drop hold from apb_clk to core_clk. While scan_en is high every scan
+# flip-flop takes its scan input, and the stitching puts each chain's
+# core_clk registers first, so no shift path runs from apb_clk to core_clk.
+# While scan_en is low the tester pulses one clock at a time, because the
+# two domains are asynchronous in function, so no apb_clk register
+# launches into a core_clk register on the edge that captures. Setup stays
+# timed at the shift period.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Chain outputs
