@@ -1,11 +1,11 @@
 Yumberry-KS design review
 =========================
 
-The plan was read against the customer's requirements by reviewers who had no
-part in it. Each finding below was shown with a concrete failing case. The
-plan was then fixed, and each row names the test or run that covers the fix.
-The second part lists cases found in a later reading of the plan, with their
-outcome.
+The plan was read against the specification's requirements by reviewers
+who had no part in it. Each finding below was shown with a concrete failing
+case. The plan was then fixed, and each row names the test or run that
+covers the fix. The second part lists cases found in a later reading of the
+plan, with their outcome.
 
 First review
 ------------
