@@ -136,6 +136,10 @@ $(VIEWS)/$(DESIGN)_ss.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CO
 $(VIEWS)/$(DESIGN)_ff.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP)) $(VIEWS)/$(DESIGN)_ss.lib
 	$(call views_corner,ff)
 
+# Abstract view, with the M8 and M9 supply straps as pins
+$(VIEWS)/$(DESIGN).lef: $(call sums,$(BUILD)/final.odb flow/12_abstract.tcl)
+	$(call openroad_stage,12_abstract)
+
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -154,7 +158,7 @@ grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 
 # Floorplan and scan targets on a database, by default the latest placed one
 PLACED ?= $(BUILD)/7_dplace.odb
@@ -282,3 +286,4 @@ signoff: $(BUILD)/final.gds views
 
 # Checks kept by the verification side add their targets to SIGNOFF_CHECKS
 -include scripts/checks.mk
+-include scripts/integration.mk
