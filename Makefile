@@ -87,14 +87,14 @@ $(BUILD)/6_2_repair.odb: $(call sums,$(BUILD)/6_1_stitch.odb flow/6_2_repair.tcl
 	$(call openroad_stage,6_2_repair)
 
 # Detailed placement
-$(BUILD)/7_dplace.odb: $(call sums,$(BUILD)/6_2_repair.odb flow/7_dplace.tcl flow/slices.tcl $(SETUP))
+$(BUILD)/7_dplace.odb: $(call sums,$(BUILD)/6_2_repair.odb flow/7_dplace.tcl flow/mirror_cells.tcl flow/slices.tcl $(SETUP))
 	$(call openroad_stage,7_dplace)
 
 # Stages after placement load both corners
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl $(SDC)
 
 # Clock tree, with setup and hold repair at both corners
-$(BUILD)/8_cts.odb: $(call sums,$(BUILD)/7_dplace.odb flow/8_cts.tcl flow/slices.tcl $(CORNER_SETUP))
+$(BUILD)/8_cts.odb: $(call sums,$(BUILD)/7_dplace.odb flow/8_cts.tcl flow/mirror_cells.tcl flow/slices.tcl $(CORNER_SETUP))
 	$(call openroad_stage,8_cts)
 
 # Global route

@@ -1,5 +1,6 @@
 # Detailed placement
 source flow/setup.tcl
+source flow/mirror_cells.tcl
 load_design $build/6_2_repair.odb
 read_constraints
 set_wire_parasitics
@@ -7,7 +8,7 @@ set_signal_layers
 
 puts "dplace: legalizing"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # Put any moved MAC array register back on its slot, then check them all

@@ -1,5 +1,6 @@
 # Clock tree
 source flow/corners.tcl
+source flow/mirror_cells.tcl
 load_design $build/7_dplace.odb
 read_constraints
 set_wire_parasitics
@@ -244,7 +245,7 @@ puts "cts: hold repair added $hold_cells cells"
 
 puts "cts: legalizing"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 source flow/slices.tcl
 if {[check_slices] != 0} {
