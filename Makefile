@@ -287,3 +287,4 @@ signoff: $(BUILD)/final.gds views
 # Checks kept by the verification side add their targets to SIGNOFF_CHECKS
 -include scripts/checks.mk
 -include scripts/integration.mk
+-include scripts/flat_timing.mk

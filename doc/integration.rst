@@ -336,8 +336,15 @@ Each copy has eight scan chains, stitched by location after placement. On
 run R8 they held 6,227 scan flip-flops and two lockup latches (in chains 2
 and 3), 778 to 780 elements a chain, so a full load takes 780 shift
 cycles. ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` sit on the
-south edge. In shift mode hold ``scan_en`` at 1 and run both clock ports
-from the tester's 100 MHz clock. Keep ``scan_en`` low in functional
+south edge. In shift mode run both clock ports from the tester's 100 MHz
+clock. ``scan_en`` reaches its 6,249 SE pins through a chain of buffers,
+3.0 ns after the port at SS (run R9), and the block was signed off with
+3 ns of the 10 ns shift period given to the tester before the port. Change
+``scan_en`` no later than 3 ns after a rising edge of the shift clock, so
+that the next rising edge can shift or capture. While ``scan_en`` is low, pulse
+``core_clk`` and ``pclk`` in separate capture cycles, never together,
+because the paths from ``pclk`` registers to ``core_clk`` registers are
+not timed for hold in the shift mode. Keep ``scan_en`` low in functional
 operation. The row has 64 chains. Joined end to end across the eight
 copies, a chain grows to at most 6,240 elements.
 
