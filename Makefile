@@ -130,10 +130,10 @@ define views_corner
 	cat $(LOGS)/12_views_$(1).time
 endef
 
-$(VIEWS)/$(DESIGN)_ss.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP))
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss_min.lib &: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP))
 	$(call views_corner,ss)
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP)) $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff_min.lib &: $(call sums,$(BUILD)/final.odb flow/12_views.tcl $(CORNER_SETUP)) $(VIEWS)/$(DESIGN)_ss.lib
 	$(call views_corner,ff)
 
 # Abstract view, with the M8 and M9 supply straps as pins
@@ -158,7 +158,8 @@ grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss_min.lib \
+    $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff_min.lib
 
 # Floorplan and scan targets on a database, by default the latest placed one
 PLACED ?= $(BUILD)/7_dplace.odb
@@ -268,7 +269,7 @@ report-scan-enable: $(SCAN_ENABLE_DB)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan check-slices check-clock-skew \
+SIGNOFF_CHECKS := report-scan-enable check-floorplan check-slices check-clock-skew \
     test-check-floorplan test-check-slices test-check-clock-skew
 .PHONY: signoff
 signoff: $(BUILD)/final.gds views

@@ -258,10 +258,12 @@ measured a ``core_clk`` latency of 430 ps and a clock pin slew of 30.4 ps,
 and the block's own skew was 57.9 ps at SS and 40.5 ps at FF.
 
 The block was closed with every input, the clock ports included, driven by
-a ``BUFx4_ASAP7_75t_R`` and every port loaded with 10 fF, with no other
-input slew set. The clock port's input capacitance is 12.6 fF at SS. Drive
-``core_clk`` and ``pclk`` at least as strongly as that buffer. The models
-leave the driver out, so your own driver and wire count at the top.
+a ``BUFx4_ASAP7_75t_R`` and every port loaded with 10 fF. Drive
+``core_clk`` and ``pclk`` of every copy from a driver of its own, at the
+slews that the timing models assume (see below) or sharper. The block's
+internal paths do not depend on the clock slew at the port, but its input
+setup and hold arcs were written for those slews. The models leave the
+driver out, so your own driver and wire count at the top.
 
 Every port budget of the block counts from the mean arrival of its clock at
 the block's registers, about 430 ps after the ``core_clk`` port at SS.
@@ -365,3 +367,48 @@ APB                2.5 ns in and out       ``apb_clk`` (``pclk``)
 Scan               470 ps functional,      ``core_clk``
                    3 ns in shift
 =================  ======================  ==========================
+
+Timing models
+-------------
+
+The block comes with two timing models for each corner.
+``yumberry_ks_ss.lib`` and ``yumberry_ks_ff.lib`` hold each output's
+latest clock-to-output delay, and ``yumberry_ks_ss_min.lib`` and
+``yumberry_ks_ff_min.lib`` hold the earliest. Read both for each corner,
+the first for setup and the second for hold:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max yumberry_ks_ss.lib
+   read_liberty -corner ss -min yumberry_ks_ss_min.lib
+
+The clock-to-output delays are nominal, so your own 5% OCV derate applies
+to them as it does to your cells. The input setup and hold arcs already
+include the block's 5% derates. Timing checks are not derated, so add
+nothing to them. Both models describe the functional mode only.
+
+Each input check arc is a single value, written for one slew at the
+block's pin:
+
+======================  ===================  ===================
+Ports                   SS rise / fall (ps)  FF rise / fall (ps)
+======================  ===================  ===================
+``core_clk``, ``pclk``  19.6 / 19.5          10.0 / 9.5
+All other inputs        13.4 / 15.0          6.7 / 6.7
+======================  ===================  ===================
+
+Drive the ports at these slews. If your drivers give other slews, allow a
+margin for the difference. A clock-to-output delay matches the layout at a
+10 fF load, and at other loads it follows the slope of the generated
+model. Buffer the key stream for each copy, as above, because one buffer
+that drives several copies gives slower slews than the models assume.
+
+``make flat-timing`` times a row of eight copies twice, first flat with
+each copy's own netlist and parasitics and then through the models, with
+these slews at the ports and 10 fF on each output. It fails when a copy
+misses setup or hold, or when any port's setup or hold slack differs
+between the two by more than 0.5 ps or 1% of the arc. In run R12 all
+15,592 port checks agreed within 0.001 ps, and every copy's internal
+paths timed exactly as in the block's own sign-off (hold +3.6 ps at FF in
+both modes). The reset inputs and the ``scan_out`` ports are bounded by
+``set_max_delay`` and are not compared.
