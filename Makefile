@@ -106,7 +106,8 @@ $(BUILD)/10_route.odb: $(call sums,$(BUILD)/9_grt.odb flow/10_route.tcl flow/sli
 	$(call openroad_stage,10_route)
 
 # Hold ECO on the routed database
-$(BUILD)/final.odb: $(call sums,$(BUILD)/10_route.odb flow/10_eco.tcl flow/slices.tcl $(CORNER_SETUP))
+$(BUILD)/final.odb: $(call sums,$(BUILD)/10_route.odb flow/10_eco.tcl flow/eco_swaps.tcl flow/eco_route.tcl \
+    flow/eco_extract.tcl flow/slices.tcl $(CORNER_SETUP))
 	$(call openroad_stage,10_eco)
 
 # GDS stream of the routed DEF

@@ -5,7 +5,10 @@ Each row is one run of the flow at ``SLOTS`` = 4 and 8 threads, unless it
 says otherwise. Timing is at the SS corner with 5% OCV and the
 specification's uncertainty, with ideal clocks before the clock tree. Hold
 is the worst hold slack once the tree is built. Cells are standard cells,
-taps and fill left out.
+taps and fill left out. Area is their cell area at the run's last stage,
+with the macros' 6,742 um2 left out (after synthesis, Yosys's chip area
+less the macros). Where no database or log of a run is left, the record's
+utilization is given instead.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,7 @@ taps and fill left out.
      - Overflow
      - DRC
      - Cells
+     - Area (um2)
      - Record
    * - R1
      - 3679e34
@@ -29,6 +33,7 @@ taps and fill left out.
      - n/a
      - n/a
      - 29,396 / 37,543 / 46,073
+     - 3,980 / 5,039 / 6,151
      - `R1 <r01_trial_synthesis.rst>`_
    * - R2
      - 7e5910f
@@ -39,6 +44,7 @@ taps and fill left out.
      - 0
      - n/a
      - 42,673
+     - 57.9% utilization (placed)
      - `R2 <r02_first_placement.rst>`_
    * - R3
      - eed7f80
@@ -49,6 +55,7 @@ taps and fill left out.
      - n/a
      - n/a
      - 42,226
+     - not recorded
      - `R2 <r02_first_placement.rst>`_
    * - R4
      - 35aab76
@@ -59,6 +66,7 @@ taps and fill left out.
      - 0
      - n/a
      - 48,071
+     - not recorded
      - `R4 <r04_clock_tree_and_global_route.rst>`_
    * - R5
      - 7fbbfb2
@@ -69,6 +77,7 @@ taps and fill left out.
      - 0
      - 0 (router)
      - 48,235
+     - not recorded
      - `R5 <r05_first_route.rst>`_
    * - R6
      - 08f9b7a
@@ -79,6 +88,7 @@ taps and fill left out.
      - 0
      - 0 (router)
      - 48,745 (global route)
+     - 6,878
      - `R6 <r06_port_buffers_and_gates.rst>`_
    * - R7
      - a662e11
@@ -89,6 +99,7 @@ taps and fill left out.
      - 0
      - 0 (router), 0 (deck)
      - 48,744
+     - 6,878
      - `R7 <r07_grid_and_eco.rst>`_
    * - R8
      - 26291a5
@@ -99,4 +110,49 @@ taps and fill left out.
      - 0
      - 0 (router), 0 (deck)
      - 48,744
+     - 6,878
      - `R8 <r08_clean_rebuild.rst>`_
+   * - R9
+     - 19550eb
+     - shift constraints judged on R8's routed database
+     - +2.5 (func), +396.5 (shift)
+     - 0.0
+     - +2.3 (FF, both modes), sign-off
+     - n/a
+     - n/a
+     - 48,744
+     - 6,878
+     - `R9 <r09_scan_enable.rst>`_
+   * - R11
+     - db0d6cc
+     - detailed placement to detailed route, repeated from R8's placement
+     - -7.1 (global route)
+     - -108.1
+     - +9.2 (FF, global route)
+     - 0
+     - 0 (router)
+     - 48,744
+     - 6,878
+     - `R11 <r11_repeatable_runs.rst>`_
+   * - R12
+     - 15ada99
+     - R8's views rewritten, eight copies timed flat and through the models
+     - +6.7 (inside each copy)
+     - n/a
+     - +3.6 (FF, inside each copy)
+     - n/a
+     - n/a
+     - 8 x 48,744
+     - 8 x 6,878
+     - `R12 <r12_flat_timing.rst>`_
+   * - R13
+     - 1820b29
+     - eight copies placed in a trial top from R8's views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 x 48,744
+     - 8 x 6,878
+     - `R13 <r13_eight_copies.rst>`_
