@@ -106,8 +106,19 @@ $(BUILD)/10_route.odb: $(call sums,$(BUILD)/9_grt.odb flow/10_route.tcl flow/sli
 	$(call openroad_stage,10_route)
 
 # Hold ECO on the routed database
+# Targets of the routed ECO in ps; an empty floor takes the script's rule
+ECO_SETUP_TARGET_PS ?= 3.0
+ECO_HOLD_TARGET_PS ?= 3.0
+ECO_HOLD_FLOOR_PS ?=
+export ECO_SETUP_TARGET_PS ECO_HOLD_TARGET_PS ECO_HOLD_FLOOR_PS
+
+$(BUILD)/eco.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/final.odb: $(call sums,$(BUILD)/10_route.odb flow/10_eco.tcl flow/eco_swaps.tcl flow/eco_route.tcl \
-    flow/eco_extract.tcl flow/slices.tcl $(CORNER_SETUP))
+    flow/eco_extract.tcl flow/slices.tcl $(CORNER_SETUP)) $(BUILD)/eco.vars
 	$(call openroad_stage,10_eco)
 
 # GDS stream of the routed DEF

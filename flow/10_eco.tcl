@@ -47,7 +47,7 @@ puts $log "targets: setup $setup_target ps, hold $hold_target ps, delay cells un
     setup kept above $setup_keep ps"
 
 # Swap for setup and slew. A threshold swap keeps every wire, so its slack
-# is the extracted one, and the flow's figures lie within 0.5 ps of
+# is the extracted one, and the flow's figures lie within 1 ps of
 # sign-off's.
 set setup_swaps [eco_setup_swaps $setup_target $log]
 set worst_setup [corner_slack [lindex $corners 0] max]
@@ -126,7 +126,7 @@ foreach name $short {
 }
 puts "eco: [llength $inserted] delay cells ($delay_cell) inserted"
 
-if {[llength $inserted] > 0} {
+if {[llength $short] > 0} {
     # Legalize the new cells alone: every other cell keeps its place
     set held {}
     foreach inst [$block getInsts] {
@@ -174,22 +174,25 @@ if {[llength $inserted] > 0} {
     }
 
     # Route with the clock tree's double-spacing rules taken off, and put
-    # them back afterwards. Read back from the database, those rules turn
-    # the tree's pins beside the rails into markers that no iteration clears.
-    set rules {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            lappend rules $net $rule
-            $net setNonDefaultRule NULL
+    # them back afterwards. Read back from the database, the tree's wires
+    # beside the rails are checked against those rules and give markers that
+    # no iteration clears. Sign-off holds such nets to the LEF's spacing.
+    if {[llength $unrouted] > 0} {
+        set rules {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend rules $net $rule
+                $net setNonDefaultRule NULL
+            }
         }
+        puts "eco: [expr {[llength $rules] / 2}] nets routed without their non-default rule"
+        set markers [eco_detailed_route $reports/10_eco_drc.rpt $log]
+        foreach {net rule} $rules {
+            $net setNonDefaultRule $rule
+        }
+        puts "eco: $markers DRC markers from the router"
     }
-    puts "eco: [expr {[llength $rules] / 2}] clock nets routed without their non-default rule"
-    set markers [eco_detailed_route $reports/10_eco_drc.rpt $log]
-    foreach {net rule} $rules {
-        $net setNonDefaultRule $rule
-    }
-    puts "eco: $markers DRC markers from the router"
 
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -203,9 +206,9 @@ if {[check_slices] != 0} {
     error "eco: MAC array registers are off their slots"
 }
 
-# Extract in a session of its own. Extraction rewrites the wires and drops
-# the router's patches, so this session must never run it: its database is
-# written again after the last swaps.
+# Extract in an OpenROAD process of its own. Extraction rewrites the wires
+# and drops the router's patches, so this process must never run it: its
+# database is written again after the last swaps.
 write_db $build/final.odb
 puts "eco: extracting parasitics of $build/final.odb"
 exec openroad -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr

@@ -158,5 +158,5 @@ proc eco_detailed_route {drc_report log} {
         }
         puts "eco: DRT-1231 on [llength $freed] nets, whose wires are destroyed for another attempt"
     }
-    error "eco: the detailed router stopped with DRT-1231 $attempts times"
+    error "eco: the detailed router stopped with DRT-1231 in its last of $attempts attempts"
 }

@@ -51,7 +51,7 @@ proc eco_setup_swaps {target log} {
 
 # Swap the drivers of nets whose slew is within 10 ps of Liberty's 320 ps
 # limit to SLVT, for the same reason. The tighter limit holds in this
-# session only.
+# process only.
 proc eco_slew_swaps {log} {
     set swapped {}
     set_max_transition 310 [current_design]
