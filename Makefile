@@ -279,7 +279,8 @@ report-scan-enable: $(SCAN_ENABLE_DB)
 # The checks are called as plain make, not $(MAKE), so that make -n prints
 # this recipe instead of running sign-off.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars against the committed record. Sign-off takes one or the other.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := report-scan-enable check-floorplan check-slices check-clock-skew \
     test-check-floorplan test-check-slices test-check-clock-skew

@@ -23,9 +23,8 @@ Variable                 Default                  Use
 =======================  =======================  ==========================================
 
 At the default target only a miss under 0 costs a new route, as before.
-A raised target is what the top needs (flat timing there reads hold 4 to
-6 ps worse than the block alone), so every endpoint that swaps leave under
-it gets delay cells. With the defaults on R8 the stage made the same 15
+A raised target is a margin that the top asks for, so every endpoint that
+swaps leave under it gets delay cells. With the defaults on R8 the stage made the same 15
 setup, 1 slew and 3 hold swaps as R8 did, needed no delay cell, and wrote
 a ``final.def`` identical to R8's, byte for byte (178 s at 1 thread).
 

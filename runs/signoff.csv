@@ -9,12 +9,12 @@ yumberry_ks,cell_area_um2,6877.55
 yumberry_ks,core_area_um2,22045
 yumberry_ks,die_area_um2,22704.6
 yumberry_ks,excepted_endpoints,102
-yumberry_ks,exceptions,9
+yumberry_ks,exceptions,8
 yumberry_ks,hold_slack_ns,0.002214
 yumberry_ks,max_delays_ns,0.943
 yumberry_ks,period_ns,0.943
 yumberry_ks,power_mw,82.8451
 yumberry_ks,setup_slack_ns,0.0028
 yumberry_ks,synth_cells,37166
-yumberry_ks,timed_endpoints,27290
+yumberry_ks,timed_endpoints,33539
 yumberry_ks,wire_length_um,257278
