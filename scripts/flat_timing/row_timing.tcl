@@ -27,7 +27,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $libdir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release.lib.gz
     }
     set source $libdir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    set copy $work/[file tail $source]
+    set copy $work/${view}_${corner}_${mode}_[file tail $source]
     set file [open $source]
     set text [read $file]
     close $file
@@ -47,12 +47,13 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 # Read the row
 if {$view eq "flat"} {
     # Leave fill and tap cells out of the block netlist. They have no
-    # timing view and only slow the link.
+    # timing view and only slow the link. Each session writes its own copy,
+    # since the sessions of one corner run side by side.
     set file [open $views/yumberry_ks.v]
     set text [read $file]
     close $file
     set kept [regsub -all -line {^\s*(FILLER|TAPCELL)\S* \S+ \(\);\n} $text {}]
-    set netlist $work/yumberry_ks_logic.v
+    set netlist $work/yumberry_ks_logic_${corner}_$mode.v
     set file [open $netlist w]
     puts -nonewline $file $kept
     close $file
