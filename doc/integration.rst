@@ -231,11 +231,11 @@ keep your M8 out of the block's outline and do not route signals there.
 Between the copies, in the channels, M8 and M9 are yours.
 
 The specification allows a static drop of 3% per rail, and the drops of
-the levels add. On run R8 the block's own drop, measured from its M9
+the levels add. On run R15 the block's own drop, measured from its M9
 straps with 4 mW per mask bank and 2 mW per FIFO macro, was 1.94% on VSS
 and 1.83% on VDD. Your grid therefore has 1.06% on VSS (6.7 mV at 0.63 V)
 and 1.17% on VDD (7.4 mV) left at each copy. At 82.8 mW for a copy at the
-workload (run R7), the row draws about 660 mW from that grid.
+workload (run R15), the row draws about 660 mW from that grid.
 
 Clock
 -----
@@ -247,15 +247,15 @@ own trees as clock tree paths, from the port to the registers:
 =========  ======  ==================  ==================
 Port       Corner  Shortest path (ps)  Longest path (ps)
 =========  ======  ==================  ==================
-core_clk   SS      358.5               424.5
-core_clk   FF      207.9               253.2
-pclk       SS      49.3                53.0
-pclk       FF      30.3                32.9
+core_clk   SS      363.5               431.6
+core_clk   FF      209.7               255.4
+pclk       SS      54.8                58.4
+pclk       FF      32.4                34.8
 =========  ======  ==================  ==================
 
-The figures are the rising edges of the R8 models. On R8 sign-off
+The figures are the rising edges of the models of run R15. There sign-off
 measured a ``core_clk`` latency of 430 ps and a clock pin slew of 30.4 ps,
-and the block's own skew was 57.9 ps at SS and 40.5 ps at FF.
+and the block's own skew was 59.4 ps at SS and 40.7 ps at FF.
 
 The block was closed with every input, the clock ports included, driven by
 a ``BUFx4_ASAP7_75t_R`` and every port loaded with 10 fF. Drive
@@ -335,7 +335,7 @@ Scan
 ----
 
 Each copy has eight scan chains, stitched by location after placement. On
-run R8 they held 6,227 scan flip-flops and two lockup latches (in chains 2
+run R15 they held 6,227 scan flip-flops and two lockup latches (in chains 2
 and 3), 778 to 780 elements a chain, so a full load takes 780 shift
 cycles. ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` sit on the
 south edge. In shift mode run both clock ports from the tester's 100 MHz

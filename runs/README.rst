@@ -123,6 +123,17 @@ utilization is given instead.
      - 48,744
      - 6,878
      - `R9 <r09_scan_enable.rst>`_
+   * - R10
+     - 7a9be7b
+     - routed ECO with delay cells at a 12 ps hold target, on a copy of R8's route
+     - +3.0
+     - 0.0
+     - +12.0 (FF), sign-off
+     - n/a
+     - 0 (router), 0 (deck)
+     - 48,765
+     - not recorded
+     - `R10 <r10_routed_eco.rst>`_
    * - R11
      - db0d6cc
      - detailed placement to detailed route, repeated from R8's placement
@@ -156,3 +167,25 @@ utilization is given instead.
      - 8 x 48,744
      - 8 x 6,878
      - `R13 <r13_eight_copies.rst>`_
+   * - R14
+     - 7fe8b54
+     - ECO to views, full sign-off and own checks, on the build cache
+     - +2.8
+     - 0.0
+     - +2.2 (FF, both modes), sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,744
+     - 6,878
+     - `R14 <r14_pre_release.rst>`_
+   * - R15
+     - 7a9be7b
+     - clean build to views, sign-off by --record, own checks up to flat timing
+     - +2.8
+     - 0.0
+     - +2.2 (FF, both modes), sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,744
+     - 6,878
+     - `R15 <r15_clean_build.rst>`_
