@@ -194,3 +194,49 @@ Not checked
 * Of sign-off, only the six groups above ran. Clocks, power, IR drop and
   the gate-level simulation were not run on this result, and the DRC deck
   ran on 50 of the die's 247 windows.
+
+End-to-end run on the release's route
+-------------------------------------
+
+After R10 the committed stage (7a9be7b) was run once from start to end on
+a copy of the routed database that runs R14 and R15 share (R7's route),
+at 6 threads with ``ECO_HOLD_TARGET_PS=12``. A first try stopped after
+its first route attempt, because the stage writes each router transcript
+into ``$BUILD/logs``, which make creates and the hand-made build folder
+lacked. The second try ran through:
+
+=====================================  ========  ==================================
+Step                                   Time      Result
+=====================================  ========  ==================================
+Swaps                                            61 setup, 1 slew, 495 hold
+Delay cells                                      24 ``HB1xp67`` at 22 endpoints, 46 nets
+Route attempt 1                        672 s     stopped by DRT-1231 on the same SE pin
+Route attempt 2                        1,081 s   19 shorts left
+Route attempts 3 and 4, marker rounds  927 s,    19 shorts left each time, the same
+                                       922 s     31 nets freed and routed again
+Second swaps after extraction                    50 setup, 6 hold
+Stage                                  3,796 s   stopped: ``the router left 19 DRC markers``
+=====================================  ========  ==================================
+
+The stage's last timing, on its own extraction, was setup +3.1 ps at SS
+and hold +12.0 ps at FF. All 19 markers are shorts on M2, M3 and M4, most
+of them between a rerouted net (``read_key[116]``, ``eco_hold_net_618653``)
+and a neighbour that kept its wires, for example::
+
+    srcs: net:_09658_ net:read_key\[116\]
+    bbox = (131.5750, 52.7940) - (131.6790, 52.8120) on Layer M2
+
+The marker round frees the nets that the markers name, but the router put
+them back on the same tracks each time. So the delay-cell path is still
+open. It closed once on R8's route, in the continuation above, and did not
+close in one run on the release's route. Freeing a wider set of
+neighbours, or moving the delay cells, was not tried.
+Sign-off (``--only slack,routing,drc,lvs,electrical,placement``) on what
+the stage wrote before it stopped, with the GDS from ``flow/11_gds.py``,
+passed all six groups, with 0 shorts, 0 rule violations and 0 opens in
+``routing``, setup +2.6 ps and hold +12.0 ps. So the router's last marker
+list names shorts that the written database does not hold, as in R10's
+second attempt. The stage's stop on router markers is stricter than
+sign-off here. A check of the written wires in the stage (for example the
+router's own check on the final database) in place of the router's last
+list was not tried.
