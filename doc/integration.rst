@@ -231,11 +231,11 @@ keep your M8 out of the block's outline and do not route signals there.
 Between the copies, in the channels, M8 and M9 are yours.
 
 The specification allows a static drop of 3% per rail, and the drops of
-the levels add. On run R15 the block's own drop, measured from its M9
-straps with 4 mW per mask bank and 2 mW per FIFO macro, was 1.94% on VSS
-and 1.83% on VDD. Your grid therefore has 1.06% on VSS (6.7 mV at 0.63 V)
+the levels add. On the release run R16 the block's own drop, measured from
+its M9 straps with 4 mW per mask bank and 2 mW per FIFO macro, was 1.94%
+on VSS and 1.83% on VDD. Your grid therefore has 1.06% on VSS (6.7 mV at 0.63 V)
 and 1.17% on VDD (7.4 mV) left at each copy. At 82.8 mW for a copy at the
-workload (run R15), the row draws about 660 mW from that grid.
+workload (run R16), the row draws about 660 mW from that grid.
 
 Clock
 -----
@@ -253,7 +253,8 @@ pclk       SS      54.8                58.4
 pclk       FF      32.4                34.8
 =========  ======  ==================  ==================
 
-The figures are the rising edges of the models of run R15. There sign-off
+The figures are the rising edges of the models of the release run R16.
+There sign-off
 measured a ``core_clk`` latency of 430 ps and a clock pin slew of 30.4 ps,
 and the block's own skew was 59.4 ps at SS and 40.7 ps at FF.
 
@@ -335,7 +336,7 @@ Scan
 ----
 
 Each copy has eight scan chains, stitched by location after placement. On
-run R15 they held 6,227 scan flip-flops and two lockup latches (in chains 2
+run R16 they held 6,227 scan flip-flops and two lockup latches (in chains 2
 and 3), 778 to 780 elements a chain, so a full load takes 780 shift
 cycles. ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` sit on the
 south edge. In shift mode run both clock ports from the tester's 100 MHz
@@ -407,8 +408,9 @@ that drives several copies gives slower slews than the models assume.
 each copy's own netlist and parasitics and then through the models, with
 these slews at the ports and 10 fF on each output. It fails when a copy
 misses setup or hold, or when any port's setup or hold slack differs
-between the two by more than 0.5 ps or 1% of the arc. In run R12 all
-15,592 port checks agreed within 0.001 ps, and every copy's internal
-paths timed exactly as in the block's own sign-off (hold +3.6 ps at FF in
-both modes). The reset inputs and the ``scan_out`` ports are bounded by
+between the two by more than 0.5 ps or 1% of the arc. In run R12 and in
+the release run R16 all 15,592 port checks agreed within 0.001 ps. In R12
+every copy's internal paths timed exactly as in the block's own sign-off,
+and in R16 the worst internal hold at FF was +3.7 ps in both modes. The
+reset inputs and the ``scan_out`` ports are bounded by
 ``set_max_delay`` and are not compared.

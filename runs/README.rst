@@ -189,3 +189,14 @@ utilization is given instead.
      - 48,744
      - 6,878
      - `R15 <r15_clean_build.rst>`_
+   * - R16
+     - 465b10a
+     - release 1.0: clean build to views, sign-off with the release bars, own checks
+     - +2.8
+     - 0.0
+     - +2.2 (FF, both modes), sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,744
+     - 6,878
+     - `R16 <r16_release.rst>`_
