@@ -291,7 +291,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := report-scan-enable check-floorplan check-slices check-clock-skew \
     test-check-floorplan test-check-slices test-check-clock-skew
 .PHONY: signoff signoff-release signoff-eco1
-signoff: $(BUILD)/final.gds views
+# ECO 1's stage runs before the two branches part, so that its detailed
+# route (about 18 GB) and its router check never run beside release 1.0's
+# sign-off and own checks. A release route beside an ECO route in another
+# checkout ran the machine's 47 GB out (the first try of run R20).
+signoff: $(BUILD)/final.gds views eco1
 	@mkdir -p $(ECO1_LOGS)
 	@failed=""; \
 	echo "signoff: ECO 1 runs beside release 1.0's checks, its output in $(ECO1_LOGS)/signoff.log"; \

@@ -142,3 +142,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 700
+
+# the release's margins, which the ECO may not spend: setup +2.8 ps at SS
+# and hold +2.214 ps at FF in release 1.0's sign-off
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0028
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002214

@@ -62,7 +62,7 @@ $(ECO1)/1_synth.v: $(ECO1)/design.json $(call eco1_sums,flow/1_synth.tcl) $(ECO1
 $(ECO1)/release.sha256: FORCE
 	@$(MAKE) --no-print-directory $(BUILD)/final.odb
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v > $@.new
+	@sha256sum $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Cones of the new and changed endpoints, from both netlists
@@ -75,13 +75,29 @@ $(ECO1)/eco1_edits.tcl: $(ECO1)/release.sha256 $(call eco1_sums,$(ECO1)/1_synth.
 	    --edits $@.new --report $(ECO1)/reports/eco1_cones.txt && mv $@.new $@)
 	@cat $(ECO1)/reports/eco1_cones.txt | head -2
 
+# The release's hold endpoints under the stage's hold target of 3 ps, read
+# one corner a session, which the stage buffers
+ECO1_HOLD_TARGET_PS := 3.0
+ECO1_RELEASE_HOLD := $(ECO1)/reports/release_hold_ss.txt $(ECO1)/reports/release_hold_ff.txt
+
 # The ECO on the release's routed database
-$(ECO1)/final.odb: $(ECO1)/release.sha256 $(ECO1)/reports/release_check_drc.rpt $(call eco1_sums,$(ECO1)/eco1_edits.tcl \
-    eco/eco1/stage.tcl eco/eco1/check_route.tcl flow/eco_swaps.tcl flow/eco_route.tcl flow/eco_extract.tcl \
-    flow/slices.tcl $(CORNER_SETUP))
+$(ECO1)/final.odb: $(ECO1)/release.sha256 $(ECO1)/reports/release_check_drc.rpt $(ECO1_RELEASE_HOLD) \
+    $(call eco1_sums,$(ECO1)/eco1_edits.tcl eco/eco1/stage.tcl eco/eco1/check_route.tcl flow/eco_swaps.tcl \
+    flow/eco_route.tcl flow/eco_extract.tcl flow/slices.tcl $(CORNER_SETUP))
 	$(call eco1_step,eco1,BUILD=$(ECO1) START_DB=$(BUILD)/final.odb START_CHAINS=$(BUILD)/scan_chains.txt \
 	    ECO1_EDITS=$(ECO1)/eco1_edits.tcl RELEASE_DRC=$(ECO1)/reports/release_check_drc.rpt \
-	    openroad -no_splash -exit eco/eco1/stage.tcl)
+	    RELEASE_HOLD="$(ECO1_RELEASE_HOLD)" openroad -no_splash -exit eco/eco1/stage.tcl)
+
+$(ECO1)/hold.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO1_HOLD_TARGET_PS=$(ECO1_HOLD_TARGET_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1)/reports/release_hold_%.txt: $(ECO1)/release.sha256 $(ECO1)/hold.vars $(call eco1_sums,eco/eco1/release_hold.tcl $(CORNER_SETUP))
+	@mkdir -p $(@D)
+	$(call eco1_step,release_hold_$*,BUILD=$(ECO1) CORNERS=$* START_DB=$(BUILD)/final.odb \
+	    START_SPEF=$(BUILD)/final.spef TARGET_PS=$(ECO1_HOLD_TARGET_PS) OUTPUT=$@ \
+	    openroad -no_splash -exit eco/eco1/release_hold.tcl)
 
 $(ECO1)/final.gds: $(call eco1_sums,$(ECO1)/final.odb flow/11_gds.py)
 	$(call eco1_step,11_gds,$(PYTHON_EXE) flow/11_gds.py $(ECO1)/final.def $@)

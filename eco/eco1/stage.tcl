@@ -251,6 +251,60 @@ foreach name $new_cells {
     }
 }
 
+# Put a buffer in front of each of the release's hold endpoints under the
+# hold target, as read at one corner alone (release_hold.tcl). Their paths
+# are at the slowest threshold already, so swaps cannot slow them, and the
+# ECO's new clock loads move the clock's arrivals and the port budgets'
+# reference by a fraction of a ps: in R17, without these buffers, hold at
+# FF fell from the release's +2.21 ps to +1.98 ps at s_acc_tvalid to
+# u_ingress.wake_q. A buffer adds several ps of hold, and each of these
+# paths has hundreds of ps of setup slack. The buffers start on their
+# register and are placed and routed with the ECO's other cells.
+set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+set hold_pins {}
+foreach listing [split $::env(RELEASE_HOLD)] {
+    set channel [open $listing]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 4} {
+            error "eco1: unreadable line in $listing: $line"
+        }
+        lassign $line corner slack pin start
+        if {$pin ni $hold_pins} {
+            lappend hold_pins $pin
+            puts $log "hold: $pin at $slack ps at $corner in the release, from $start"
+        }
+    }
+    close $channel
+}
+set hold_buffers 0
+foreach pin [lsort $hold_pins] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> owner terminal]} {
+        error "eco1: hold endpoint $pin is not a pin"
+    }
+    set inst [find_inst $owner]
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco1: hold endpoint $pin has no net"
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $hold_master "eco1_hold_buffer_$hold_buffers"]
+    set out [odb::dbNet_create $block "eco1_hold_net_$hold_buffers"]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    lassign [center $inst] x y
+    $buffer setLocation $x $y
+    dict set placed [$buffer getName] [list $x $y]
+    lappend new_cells [$buffer getName]
+    puts $log "hold: [$buffer getName] in front of $pin, on [$net getName]"
+    incr hold_buffers
+}
+puts "eco1: $hold_buffers hold buffers in front of the release's endpoints under the hold target"
+
 # Registers of the release by clock source, with their clock nets
 set clock_of_net {}
 set sinks {}
