@@ -233,3 +233,14 @@ utilization is given instead.
      - 48,744 / 49,000
      - 6,878 / 6,903
      - `R19 <r19_signoff_both.rst>`_
+   * - R20
+     - 75f096a
+     - release run of both configurations from a clean checkout: release 1.0's flow, ECO 1's stage with hold buffers, both sign-offs with ``--release``, every own check
+     - +2.8 / +7.3
+     - 0.0
+     - +2.2 / +3.0 (FF, both modes), sign-off
+     - 0
+     - 0 (router) and 0 of other kinds than the release's (router's check), 0 (deck)
+     - 48,744 / 49,002
+     - 6,878 / 6,904
+     - `R20 <r20_release.rst>`_

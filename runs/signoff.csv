@@ -24,16 +24,16 @@ yumberry_ks_eco1,bench_pass_cycles,33809
 yumberry_ks_eco1,bench_switch_cycles,32783
 yumberry_ks_eco1,bench_workload_end_ns,64162.2
 yumberry_ks_eco1,bench_workload_start_ns,266.4
-yumberry_ks_eco1,cell_area_um2,6915.5
+yumberry_ks_eco1,cell_area_um2,6915.64
 yumberry_ks_eco1,core_area_um2,22045
 yumberry_ks_eco1,die_area_um2,22704.6
 yumberry_ks_eco1,excepted_endpoints,159
 yumberry_ks_eco1,exceptions,8
-yumberry_ks_eco1,hold_slack_ns,0.001975
+yumberry_ks_eco1,hold_slack_ns,0.003021
 yumberry_ks_eco1,max_delays_ns,0.943
 yumberry_ks_eco1,period_ns,0.943
-yumberry_ks_eco1,power_mw,82.9103
+yumberry_ks_eco1,power_mw,82.9118
 yumberry_ks_eco1,setup_slack_ns,0.007318
 yumberry_ks_eco1,synth_cells,37523
 yumberry_ks_eco1,timed_endpoints,33828
-yumberry_ks_eco1,wire_length_um,261827
+yumberry_ks_eco1,wire_length_um,261815

@@ -14,7 +14,7 @@ The picture is the routed block of runs R15 and R16, which built the same
 database: mask banks in the north-west, key FIFO macros in the north-east
 over the eight bit-sliced MAC columns (registers in orange).
 
-## Release 1.1 (ECO 1, key stall count): not signed off yet
+## Release 1.1 (ECO 1, key stall count): SIGNOFF PASS
 
 Release 1.1 adds the read-only register `KEY_STALLS` (0x01C), the number
 of core cycles of the last ended pass in which the MAC array waited for a
@@ -24,36 +24,44 @@ testbench and document changes are patches in `eco/eco1/`, and
 `final.odb`. Release 1.0's RTL, constraints and flow scripts are
 unchanged, so `make` still rebuilds its database.
 
-Release 1.1 is **not signed off as a release**. The ECO stage has one
-clean run from start to end (run R17, commit 9070046), and `signoff run
-signoff/yumberry_ks_eco1.toml --record` on R17's build ended in **SIGNOFF
-PASS** (29 passed). The release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout with an empty build folder for both configurations,
-has not been run. R17 reused release 1.0's build instead of rebuilding it.
+Release 1.1 is commit **75f096a**. Run R20 is `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an
+empty build folder, for both configurations. It rebuilt release 1.0 byte
+for byte (`final.odb` sha256 `ae48086b`, as R16's), ran ECO 1's stage from
+start to end in one scripted run (2,641 s), and then both sign-offs and
+every own check side by side. Both ended in **SIGNOFF PASS**
+(`yumberry_ks`: 29 passed; `yumberry_ks_eco1`: 30 passed, among them
+`frozen`, `goals` and `record`, 21 of 21 figures), every own check passed
+on both, and the
+run ended `signoff: both releases passed every check` after 10,101 s. The
+record in `runs/signoff.csv` was then renewed for both configurations by
+`signoff run --record` on R20's build.
 
-| Figure | Release 1.0 (R16) | ECO 1 (R17) |
+| Figure | Release 1.0 (R20, as R16) | Release 1.1 (R20) |
 |---|---|---|
-| Cells added / removed / moved | | 301 / 54 / 0 (sign-off `frozen`, limit 400 / 80 / 0) |
-| Nets rerouted | | 586 (limit 700) |
-| Setup, functional, SS | +2.8 ps | +7.3 ps |
-| Hold, FF, both modes | +2.21 ps | +1.98 ps |
+| Cells added / removed / moved | | 303 / 54 / 0 (sign-off `frozen` and `goals`, limits 400 / 80 / 0) |
+| Nets rerouted | | 605 (limit 700) |
+| Setup, functional, SS | +2.8 ps | +7.3 ps (goal: at least the release's +2.8 ps) |
+| Hold, FF, both modes | +2.214 ps | +3.021 ps (goal: at least the release's +2.214 ps) |
 | Power at the workload | 82.85 mW | 82.91 mW |
 | Static IR drop, VDD / VSS | 1.83% / 1.94% | 1.83% / 1.94% |
-| Cell area | 6,877.5 um2 | 6,915.5 um2 |
+| Idle power, both idle states | 4.66% | 4.72% |
+| Core clock skew, SS / FF | 59.4 / 40.7 ps | 71.7 / 45.8 ps |
+| Cell area | 6,877.5 um2 | 6,915.6 um2 |
+| SLVT share | 10.13% | 10.26% |
 | Scan chains | 8 of 778 to 779 | 8 of 785 |
-| Coverage, mutants | 100%, 26 of 30 and 20 of 20 | 100%, 29 of 30 and 20 of 20 |
+| Flat timing of eight copies against the models | 7,796 port checks a corner within 0.000 ps | 7,892 port checks a corner within 0.001 ps |
+| Coverage, mutants (main bench alone, as a release counts them) | 100%, 26 of 30 and 20 of 20 | 100%, 26 of 30 and 20 of 20 |
 
-Figures are sign-off's from the named runs. The run record is
-[runs/r17_eco1.rst](runs/r17_eco1.rst), with the route attempts, the
-worst paths before and after, and the trial runs.
+Figures are sign-off's and the own checks' from run R20
+([runs/r20_release.rst](runs/r20_release.rst)), which has the route
+attempts, the worst paths before and after, and the tool's lines. ECO 1's
+first scripted run, R17, is [runs/r17_eco1.rst](runs/r17_eco1.rst).
 
-`make signoff` (without flags) on the builds of R16 and R17 then ran both
-branches side by side, and both releases passed every check (run R19).
-
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an
-empty HOME at commit 27a4c71, in about 11 minutes, with ECO 1's lock,
-design and bench on the patched copy; the later commits change only run
-records and documents.
+CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of 75f096a
+with an empty HOME in 734 s, with ECO 1's lock, design and bench on the
+patched copy. Later commits change only run records, the record and
+documents.
 
 To rebuild release 1.0, run `make views` (its database in
 `build/yumberry_ks/`). To rebuild release 1.1, run `make eco1-views`,
@@ -106,7 +114,7 @@ through them is an estimate with a 10% derate.
 
 ## What is closed and what is open
 
-Figures below are from run R16 for release 1.0 and run R17 for ECO 1.
+Figures below are from run R16 for release 1.0 and run R20 for both releases.
 
 Closed, release 1.0:
 - specification, interface, integration guide and design review (`doc/`);
@@ -158,45 +166,53 @@ Closed, ECO 1:
   mutant that changes nothing);
 - the scripted ECO stage (`make eco1`), which proves 7,713 endpoints
   unchanged, copies the 76 new and changed endpoints' cones, reuses 63
-  release nets, keeps every start cell in place and judges each route
-  attempt on the saved wires; its clean run from start to end is R17;
+  release nets, buffers the release's hold endpoints under 3 ps (read one
+  corner a session), keeps every start cell in place and judges each route
+  attempt on the saved wires; it ran from start to end in one scripted run
+  in R17 and again in the release run R20 (3 attempts, 2,641 s);
+- the release's margins: the ECO no longer spends release 1.0's hold
+  margin at FF (+3.021 ps against +2.214 ps; R17 without the hold buffers
+  had +1.98 ps), and setup at SS is +7.3 ps against +2.8 ps; sign-off's
+  `goals` check holds the ECO to both;
 - ECO 1's sign-off configuration, with `[frozen]` on release 1.0's
-  database and its own targets: SIGNOFF PASS on R17's build, and its
-  figures recorded in `runs/signoff.csv`;
-- every own check on R17's database and views: floorplan and scan (8
-  chains of 785), slice placement (2,304 of 2,304), clock skew (69.6 ps
-  at SS, 45.2 ps at FF), scan enable, scan shift through all 8 chains,
-  four-state reset, idle power (4.72% in both idle states), SLVT share
-  (10.26%), model pin capacitance, the integration check, and flat timing
-  of eight copies (15,784 port checks within 0.001 ps, internal hold at
-  FF +3.36 ps);
-- `signoff run signoff/yumberry_ks_eco1.toml --release` on R17's build,
-  after the record: SIGNOFF PASS, 30 passed, record 21 of 21.
+  database and its own targets; `runs/signoff.csv` renewed for both
+  configurations from R20's build;
+- the release run R20 from a clean checkout: SIGNOFF PASS for both
+  configurations with `--release`, release 1.0's database unchanged, and
+  every own check on both: floorplan and scan (8 chains of 785), slice
+  placement (2,304 of 2,304), clock skew (71.7 ps at SS, 45.8 ps at FF),
+  scan enable, scan shift through all 8 chains, four-state reset, idle
+  power (4.72% in both idle states), SLVT share (10.26%), model pin
+  capacitance, the integration check, flat timing of eight copies (7,892
+  port checks a corner within 0.001 ps, internal hold at FF +3.04 ps), and
+  the 32 hand-written mutants;
+- `make signoff` builds ECO 1's database before its two branches part,
+  since the ECO's route and router check (about 30 GB together) beside
+  another route ran the machine out of memory.
 
 Open:
-- Release 1.1 has no release run: `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout with an empty build folder, for both
-  configurations, was not run. R17 reused release 1.0's build and ran
-  sign-off without `--release`.
-- The ECO spends 0.24 ps of release 1.0's hold margin at FF (+1.98 ps
-  against +2.21 ps, at `s_acc_tvalid` into `u_ingress.wake_q`): the new
-  registers on the `core_clk` leaves move that register's clock and the
-  mean arrival that the port budgets refer to. The setup margin grew
-  (+7.3 ps against +2.8 ps).
 - Release 1.0's delay-cell path of `flow/10_eco.tcl` (used only above the
   default 3 ps hold target) still has no clean run from start to end
   (run R10). That script is frozen with release 1.0; ECO 1's own stage,
-  which judges each attempt on the saved wires, is the one with a clean
-  run (R17).
+  which judges each attempt on the saved wires, is the one with clean
+  runs (R17, R20).
 
 Known weaknesses:
 - The detailed router works over the whole die whatever an ECO routes,
-  about 7 to 12 minutes and 18 GB an attempt at 10 threads, and every ECO
-  attempt on this block first stops on DRT-1231 at
+  about 9 to 15 minutes and 17 GB an attempt at 8 threads (R20), and every
+  ECO attempt on this block first stops on DRT-1231 at
   `u_drain.m_lwe_tdata[191]/SE`, which costs one attempt.
 - The router's own check marks 610 spots on release 1.0's wires, which
   sign-off's routing and DRC checks pass. ECO 1's route is accepted with
-  31 more of those kinds (R17), which sign-off's checks also pass.
+  34 more of those kinds (R20), which sign-off's checks also pass.
+- The stage reads the hold endpoints that it buffers on release 1.0's
+  wires, before the ECO. An endpoint that the ECO itself takes under its
+  3 ps target gets only threshold swaps; sign-off's `goals` check then
+  judges the release's margins.
+- The flow's own timing reports load SS and FF in one session, and there
+  read the port paths' hold up to 0.5 ps better than sign-off, which
+  reads one corner at a time (R17: +2.43 against +1.98 ps). The hold list
+  and the views are read one corner a session.
 - Setup at SS is met by 2.8 ps in release 1.0, which is the ECO's 3 ps
   target less the difference to sign-off's extraction. The worst paths run
   from `m_lwe_tready` to the 256 output register enables and through the
@@ -240,7 +256,7 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, ECO 1's lock, design and bench on the patched copy, then the flow through scan stitching with the floorplan, scan and constraint checks and sign-off's early checks |
 | `make place`, `make route`, `make eco`, `make gds`, `make views` | The flow stage by stage in `build/yumberry_ks/` |
-| `make signoff` | Release 1.0's flow to GDS and views with `signoff run` and every own check, and beside its checks ECO 1's build, `signoff run` and own checks. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
+| `make signoff` | Release 1.0's flow to GDS and views and ECO 1's stage, then release 1.0's `signoff run` and every own check, and beside them ECO 1's views, `signoff run` and own checks. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.0's database, and its GDS and views, in `build/yumberry_ks_eco1/` |
 | `make signoff-release`, `make signoff-eco1` | One release's sign-off and own checks |
 | `make check-eco1-mutants`, `make test-eco1-mutants` | The hand-written mutants of the key stall logic through the bench's `key_stalls` run, and the runner's bad case |
