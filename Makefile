@@ -8,7 +8,7 @@ PERIOD_PS := 943
 BUILD ?= build/$(DESIGN)
 SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL ?= $(sort $(wildcard rtl/*.sv))
 # The flow reads the functional constraints alone; the shift constraints
 # are sign-off's
 SDC := constraints/func.sdc constraints/common.sdc
@@ -62,8 +62,18 @@ $(BUILD)/1_synth.v: $(call sums,$(RTL) flow/1_synth.tcl) $(BUILD)/synth.vars
 	echo "1_synth $$(( $$(date +%s) - start )) s" > $(LOGS)/1_synth.time; \
 	cat $(LOGS)/1_synth.time
 
-# Floorplan, macros, pins and taps
-$(BUILD)/2_floorplan.odb: $(call sums,$(BUILD)/1_synth.v flow/2_floorplan.tcl flow/macros.tcl flow/pins.tcl $(SETUP))
+# Floorplan, macros, pins and taps. A fixed core size in um, as
+# "width height", replaces the one sized from the netlist.
+FLOORPLAN_CORE_UM ?=
+export FLOORPLAN_CORE_UM
+
+$(BUILD)/floorplan.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "FLOORPLAN_CORE_UM=$(FLOORPLAN_CORE_UM)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/2_floorplan.odb: $(call sums,$(BUILD)/1_synth.v flow/2_floorplan.tcl flow/macros.tcl flow/pins.tcl $(SETUP)) \
+    $(BUILD)/floorplan.vars
 	$(call openroad_stage,2_floorplan)
 
 # Power grid
@@ -82,8 +92,19 @@ $(BUILD)/5_gplace.odb: $(call sums,$(BUILD)/4_scan.odb flow/5_gplace.tcl flow/sl
 $(BUILD)/6_1_stitch.odb: $(call sums,$(BUILD)/5_gplace.odb flow/6_1_stitch.tcl $(SETUP))
 	$(call openroad_stage,6_1_stitch)
 
-# Placement timing repair
-$(BUILD)/6_2_repair.odb: $(call sums,$(BUILD)/6_1_stitch.odb flow/6_2_repair.tcl $(SETUP))
+# Spare cell clusters, after the stitch
+$(BUILD)/6_1_spares.odb: $(call sums,$(BUILD)/6_1_stitch.odb flow/6_1_spares.tcl flow/slices.tcl $(SETUP))
+	$(call openroad_stage,6_1_spares)
+
+# Scan enable buffer tree
+$(BUILD)/6_1_scan_enable.odb: $(call sums,$(BUILD)/6_1_spares.odb flow/6_1_scan_enable.tcl $(SETUP))
+	$(call openroad_stage,6_1_scan_enable)
+
+# Placement timing repair, from the stitch or from a later database
+REPAIR_START ?= $(BUILD)/6_1_stitch.odb
+export REPAIR_START
+
+$(BUILD)/6_2_repair.odb: $(call sums,$(REPAIR_START) flow/6_2_repair.tcl $(SETUP))
 	$(call openroad_stage,6_2_repair)
 
 # Detailed placement
@@ -156,13 +177,15 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: synth floorplan pdn scan gplace stitch repair place cts grt route eco gds views
+.PHONY: synth floorplan pdn scan gplace stitch spares scan-enable-tree repair place cts grt route eco gds views
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 gplace: $(BUILD)/5_gplace.odb
 stitch: $(BUILD)/6_1_stitch.odb
+spares: $(BUILD)/6_1_spares.odb
+scan-enable-tree: $(BUILD)/6_1_scan_enable.odb
 repair: $(BUILD)/6_2_repair.odb
 place: $(BUILD)/7_dplace.odb
 cts: $(BUILD)/8_cts.odb
@@ -290,22 +313,42 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := report-scan-enable check-floorplan check-slices check-clock-skew \
     test-check-floorplan test-check-slices test-check-clock-skew
-.PHONY: signoff signoff-release signoff-eco1
-# ECO 1's stage runs before the two branches part, so that its detailed
-# route (about 18 GB) and its router check never run beside release 1.0's
-# sign-off and own checks. A release route beside an ECO route in another
-# checkout ran the machine's 47 GB out (the first try of run R20).
-signoff: $(BUILD)/final.gds views eco1
-	@mkdir -p $(ECO1_LOGS)
+.PHONY: signoff signoff-release signoff-eco1 signoff-branch
+# Every whole-die router run is heavy (a detailed route takes 16 to 19 GB,
+# the router's check 13 GB, and each sign-off's routing check is that check
+# again), and at most two run at once on the 47 GB machine. Release 2.0 is
+# built through its views beside release 1.0 and ECO 1, one route each side.
+# The three sign-offs with their own checks then run two at a time.
+signoff:
+	@mkdir -p $(ECO1_LOGS) $(V2_LOGS)
 	@failed=""; \
-	echo "signoff: ECO 1 runs beside release 1.0's checks, its output in $(ECO1_LOGS)/signoff.log"; \
-	( make --no-print-directory signoff-eco1 > $(ECO1_LOGS)/signoff.log 2>&1 ) & eco=$$!; \
-	make --no-print-directory signoff-release CHECKS_PREBUILT=1 || failed="$$failed release-1.0"; \
-	wait $$eco || failed="$$failed release-1.1"; \
-	echo "signoff: ECO 1's output"; \
-	cat $(ECO1_LOGS)/signoff.log; \
+	echo "signoff: release 2.0 builds beside releases 1.0 and 1.1, its output in $(V2_LOGS)/build.log"; \
+	( make --no-print-directory v2-eco v2-gds v2-views > $(V2_LOGS)/build.log 2>&1 ) & v2=$$!; \
+	make --no-print-directory $(BUILD)/final.gds views eco1 eco1-views || failed="$$failed build-1.0-1.1"; \
+	wait $$v2 || failed="$$failed build-2.0"; \
+	echo "signoff: release 2.0's build"; \
+	cat $(V2_LOGS)/build.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: both releases passed every check"
+	echo "signoff: the three sign-offs run two at a time, each output in its build folder's logs/signoff.log"; \
+	printf '%s\n' v2 release eco1 | xargs -P 2 -I BRANCH make --no-print-directory signoff-branch BRANCH=BRANCH \
+	    || failed="$$failed sign-off"; \
+	for branch in $(V2_LOGS) $(LOGS) $(ECO1_LOGS); do cat $$branch/signoff.log; done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: the three releases passed every check"
+
+# One sign-off with its own checks, its output kept in its logs
+BRANCH ?=
+signoff-branch:
+	@case "$(BRANCH)" in \
+	    release) target=signoff-release; log=$(LOGS)/signoff.log ;; \
+	    eco1) target=signoff-eco1; log=$(ECO1_LOGS)/signoff.log ;; \
+	    v2) target=signoff-v2; log=$(V2_LOGS)/signoff.log ;; \
+	    *) echo "signoff: no branch $(BRANCH)"; exit 1 ;; \
+	esac; \
+	echo "signoff: $$target starts at $$(date +%H:%M:%S)"; \
+	make --no-print-directory $$target CHECKS_PREBUILT=1 > $$log 2>&1; status=$$?; \
+	echo "signoff: $$target ends at $$(date +%H:%M:%S) with status $$status"; \
+	exit $$status
 
 signoff-release: $(call check_inputs,$(BUILD)/final.gds views)
 	@failed=""; \
@@ -326,3 +369,4 @@ signoff-release: $(call check_inputs,$(BUILD)/final.gds views)
 -include scripts/flat_timing.mk
 -include scripts/view_pin_caps.mk
 -include eco/eco1/eco1.mk
+-include flow/v2.mk

@@ -36,6 +36,14 @@ set extra [expr {$aspect * 2 * $margin_y - 2 * $margin_x}]
 set height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set core_height [expr {round($height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# Take a fixed core size where one is given, so that a later release keeps
+# an earlier one's die, macros and pins
+if {[info exists ::env(FLOORPLAN_CORE_UM)] && $::env(FLOORPLAN_CORE_UM) ne ""} {
+    lassign $::env(FLOORPLAN_CORE_UM) core_width core_height
+    puts [format "floorplan: fixed core size, %.0f%% utilization" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -3,6 +3,11 @@ source flow/setup.tcl
 source flow/settings.tcl
 load_design $build/5_gplace.odb
 read_constraints
+
+# Apply a test case's edit
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    source $::env(EDIT)
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -70,16 +75,22 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Collect the scan registers with their clock domains
+# Collect the scan registers with their clock domains. Spare flip-flops
+# (spare_*) have a tied clock and stay out of the chains.
 set registers {}
+set spares 0
 foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         lassign [center $inst] x y
         lappend registers [list $inst $x $y [clock_root [$inst findITerm CLK]]]
     }
 }
 set total [llength $registers]
-puts "stitch: $total scan registers"
+puts "stitch: $total scan registers, $spares spare flip-flops skipped by name"
 
 # Cut the die into one vertical stripe a chain, with equal counts
 set registers [lsort -integer -index 1 $registers]

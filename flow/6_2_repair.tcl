@@ -1,6 +1,10 @@
 # Placement timing repair
 source flow/setup.tcl
-load_design $build/6_1_stitch.odb
+set start $build/6_1_stitch.odb
+if {[info exists ::env(REPAIR_START)] && $::env(REPAIR_START) ne ""} {
+    set start $::env(REPAIR_START)
+}
+load_design $start
 read_constraints
 set_wire_parasitics
 set_signal_layers

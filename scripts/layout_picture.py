@@ -17,12 +17,14 @@ CLASSES = [
     ("macro", 0x404040),
     ("pin", 0xc03030),
     ("highlight", 0xe0119d),
+    ("tree", 0x0aa3c2),
 ]
 
 DUMP = r"""
 read_db {database}
 set block [ord::get_db_block]
 set highlight {{{highlight}}}
+set tree {{{tree}}}
 set out [open {rects} w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
@@ -46,6 +48,25 @@ foreach inst [$block getInsts] {{
         set kind highlight
     }}
     set box [$inst getBBox]
+    if {{$tree ne "" && [regexp -- $tree [$inst getName]]}} {{
+        set kind tree
+        # Join each tree cell to the tree cell or port that drives it
+        set input [lindex [lmap iterm [$inst getITerms] {{expr {{[$iterm isInputSignal] ? $iterm : [continue]}}}}] 0]
+        set net [$input getNet]
+        set from ""
+        foreach other [$net getITerms] {{
+            if {{[$other isOutputSignal]}} {{
+                set from [[$other getInst] getBBox]
+            }}
+        }}
+        foreach bterm [$net getBTerms] {{
+            set from [[lindex [$bterm getBPins] 0] getBBox]
+        }}
+        if {{$from ne ""}} {{
+            puts $out "line [expr {{([$from xMin] + [$from xMax]) / 2}}] [expr {{([$from yMin] + [$from yMax]) / 2}}]\
+                [expr {{([$box xMin] + [$box xMax]) / 2}}] [expr {{([$box yMin] + [$box yMax]) / 2}}]"
+        }}
+    }}
     puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }}
 foreach bterm [$block getBTerms] {{
@@ -60,9 +81,9 @@ close $out
 """
 
 
-def dump_rectangles(database, rects, highlight):
+def dump_rectangles(database, rects, highlight, tree):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
-        handle.write(DUMP.format(database=database, rects=rects, highlight=highlight))
+        handle.write(DUMP.format(database=database, rects=rects, highlight=highlight, tree=tree))
     try:
         subprocess.run(["openroad", "-no_splash", "-exit", handle.name], check=True,
                        stdout=subprocess.DEVNULL)
@@ -71,15 +92,16 @@ def dump_rectangles(database, rects, highlight):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: layout_picture.py DATABASE.odb PICTURE.png [INSTANCE_REGEX]")
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: layout_picture.py DATABASE.odb PICTURE.png [INSTANCE_REGEX [TREE_REGEX]]")
     database, picture = sys.argv[1:3]
-    highlight = sys.argv[3] if len(sys.argv) == 4 else ""
+    highlight = sys.argv[3] if len(sys.argv) >= 4 else ""
+    tree = sys.argv[4] if len(sys.argv) == 5 else ""
 
     print(f"picture: reading {database}")
     with tempfile.TemporaryDirectory() as folder:
         rects = os.path.join(folder, "rects.txt")
-        dump_rectangles(database, rects, highlight)
+        dump_rectangles(database, rects, highlight, tree)
         with open(rects) as handle:
             lines = [line.split() for line in handle]
 
@@ -90,8 +112,17 @@ def main():
     layers = {name: layout.layer(number, 0) for number, (name, _) in enumerate(CLASSES, 1)}
     outline = layout.layer(100, 0)
     pin_size = 2000
+    tree_size = 1200
+    line_width = 250
     for kind, *numbers in lines:
         x0, y0, x1, y1 = (int(value) for value in numbers)
+        if kind == "line":
+            path = db.Path([db.Point(x0, y0), db.Point(x1, y1)], line_width)
+            top.shapes(layers["tree"]).insert(path)
+            continue
+        if kind == "tree":
+            x, y = (x0 + x1) // 2, (y0 + y1) // 2
+            x0, y0, x1, y1 = x - tree_size // 2, y - tree_size // 2, x + tree_size // 2, y + tree_size // 2
         if kind == "die":
             top.shapes(outline).insert(db.Box(x0, y0, x1, y1))
             continue

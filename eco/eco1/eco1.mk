@@ -136,7 +136,7 @@ ECO1_CHECK_VARS := CHECKS_PREBUILT=1 LOGS=$(ECO1_LOGS) PLACED=$(ECO1)/final.odb 
     INTEGRATION_WORK=$(ECO1)/integration FLAT_VIEWS=$(ECO1)/views FLAT_WORK=$(ECO1)/flat_timing \
     VIEW_PIN_CAPS_VIEWS=$(ECO1)/views VIEW_PIN_CAPS_WORK=$(ECO1)/view_pin_caps
 
-signoff-eco1: eco1-views
+signoff-eco1: $(call check_inputs,eco1-views)
 	@failed=""; \
 	echo "signoff: signoff run $(ECO1_CONFIG)"; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || failed="$$failed signoff"; \
