@@ -41,13 +41,14 @@ $(BUILD)/synth.vars: FORCE
 
 FORCE:
 
-# Run one OpenROAD stage, with its log and run time
+# Run one OpenROAD stage, with its log, run time and peak memory
 define openroad_stage
 	@mkdir -p $(LOGS)
 	@echo "make: $(1)"
 	@start=$$(date +%s); \
-	openroad -no_splash -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; \
+	/usr/bin/time -f %M -o $(LOGS)/$(1).memory openroad -no_splash -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(LOGS)/$(1).memory) / 1024 )) MB" > $(LOGS)/$(1).time; \
 	cat $(LOGS)/$(1).time
 endef
 
@@ -157,9 +158,10 @@ define views_corner
 	@mkdir -p $(LOGS)
 	@echo "make: 12_views $(1)"
 	@start=$$(date +%s); \
-	CORNERS=$(1) openroad -no_splash -exit flow/12_views.tcl > $(LOGS)/12_views_$(1).log 2>&1 \
-	    || { tail -20 $(LOGS)/12_views_$(1).log; exit 1; }; \
-	echo "12_views_$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/12_views_$(1).time; \
+	CORNERS=$(1) /usr/bin/time -f %M -o $(LOGS)/12_views_$(1).memory openroad -no_splash -exit flow/12_views.tcl \
+	    > $(LOGS)/12_views_$(1).log 2>&1 || { tail -20 $(LOGS)/12_views_$(1).log; exit 1; }; \
+	echo "12_views_$(1) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(LOGS)/12_views_$(1).memory) / 1024 )) MB" \
+	    > $(LOGS)/12_views_$(1).time; \
 	cat $(LOGS)/12_views_$(1).time
 endef
 
@@ -268,8 +270,7 @@ ci-function:
 
 ci: ci-function
 	$(MAKE) ci-eco1
-	$(MAKE) ci-place
-	$(MAKE) test-check-slices
+	$(MAKE) ci-v2
 
 # Core clock skew at SS and FF, one session a corner
 SKEWED ?= $(BUILD)/final.odb
@@ -365,6 +366,8 @@ signoff-release: $(call check_inputs,$(BUILD)/final.gds views)
 
 # Checks kept by the verification side add their targets to SIGNOFF_CHECKS
 -include scripts/checks.mk
+-include scripts/spares.mk
+-include scripts/scan_enable.mk
 -include scripts/integration.mk
 -include scripts/flat_timing.mk
 -include scripts/view_pin_caps.mk

@@ -197,8 +197,70 @@ while 1 {
 }
 puts "spares: [llength $centres] clusters, furthest row point [format %.1f [expr {$far_distance / double($dbu)}]] um from a centre"
 
-# Build each cluster. Its cells stand in rows of four around the centre,
-# and legalization keeps them there.
+# Sites that the spares may not take: fixed cells (taps) and every slice
+# slot at its full width, which a resized register may need
+set row_segments {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+}
+dict for {y spans} $slot_rows {
+    foreach span $spans {
+        dict lappend taken $y $span
+    }
+}
+
+# Put a cell on the free sites nearest to a point and fix it there, so
+# that later legalization neither moves it onto a slot nor spreads the
+# cluster
+proc place_spare {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    dict for {row_y segments} $::row_segments {
+        set row_distance [expr {abs($row_y - $y)}]
+        if {$row_distance > 30 * $::row_height} continue
+        set spans [lsort -integer -index 0 [expr {[dict exists $::taken $row_y] ? [dict get $::taken $row_y] : {}}]]
+        foreach segment $segments {
+            lassign $segment row_left row_right orient
+            set gap_left $row_left
+            foreach span [concat $spans [list [list $row_right $row_right]]] {
+                lassign $span taken_left taken_right
+                set gap_right [expr {min($taken_left, $row_right)}]
+                if {$gap_right - $gap_left >= $width} {
+                    set place [expr {max($gap_left, min($x, $gap_right - $width))}]
+                    set place [expr {$row_left + ($place - $row_left + $::site_width - 1) / $::site_width * $::site_width}]
+                    if {$place + $width > $gap_right} {
+                        set place [expr {$row_left + ($gap_right - $width - $row_left) / $::site_width * $::site_width}]
+                    }
+                    set cost [expr {abs($place - $x) + $row_distance}]
+                    if {$place >= $gap_left && ($best eq "" || $cost < [lindex $best 0])} {
+                        set best [list $cost $place $row_y $orient]
+                    }
+                }
+                set gap_left [expr {max($gap_left, $taken_right)}]
+                if {$gap_left >= $row_right} break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free site for [$inst getName] near ($x, $y)"
+    }
+    lassign $best cost place row_y orient
+    $inst setOrient $orient
+    $inst setLocation $place $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend ::taken $row_y [list $place [expr {$place + $width}]]
+}
+
+# Build each cluster
 proc spare_inst {master_name name} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -231,16 +293,13 @@ foreach centre $centres {
         lappend insts $inst
     }
 
-    # Stack the cells two a row over eight rows, which fits the gaps between
-    # the slice slot columns. Legalization moves them off any slot, since
-    # every slot holds a fixed register.
+    # Stack the cells two a row over eight rows around the centre, which
+    # fits the gaps between the slice slot columns
     set slot 0
     foreach inst $insts {
-        set width [[$inst getMaster] getWidth]
-        set x [expr {$slot % 2 ? $cx : $cx - $width}]
+        set x [expr {$slot % 2 ? $cx : $cx - [[$inst getMaster] getWidth]}]
         set y [expr {$cy - $row_height / 2 + ($slot / 2 - 4) * $row_height}]
-        $inst setLocation [expr {$x / $site_width * $site_width}] $y
-        $inst setPlacementStatus PLACED
+        place_spare $inst $x $y
         incr slot
     }
 

@@ -54,9 +54,19 @@ signoff-v2:
 	echo "signoff: release 2.0 passed every check"
 
 # CI: release 2.0's lock, design and bench, and its flow through the
-# spares and the scan enable tree with sign-off's early checks
+# spares and the scan enable tree with the placement checks and sign-off's
+# early checks. Release 1.0's flow through the stitch runs the same stage
+# scripts, so CI runs them once, on release 2.0.
+V2_EARLY := $(V2)/6_1_scan_enable.odb
+V2_CI_VARS = BUILD=$(V2) CHECKS_WORK=$(V2)/checks PLACED=$(V2_EARLY) SLICED=$(V2_EARLY) SPARES_DB=$(V2_EARLY)
 .PHONY: ci-v2
 ci-v2: $(ECO1)/design.json
 	signoff run $(V2_CONFIG) --only lock,design,bench --out build/signoff/ci_v2
 	@$(MAKE) --no-print-directory scan-enable-tree $(V2_VARS)
-	signoff run $(V2_CONFIG) --early $(V2)/6_1_scan_enable.odb --out build/signoff/v2_early
+	DATABASE=$(V2_EARLY) MODE=func BUILD=$(V2) openroad -no_splash -exit flow/ci_checks.tcl
+	DATABASE=$(V2_EARLY) MODE=shift BUILD=$(V2) openroad -no_splash -exit flow/ci_checks.tcl
+	@for check in check-floorplan test-check-floorplan test-check-floorplan-spares test-stitch-spares \
+	    check-slices test-check-slices check-spares test-check-spares; do \
+	    $(MAKE) --no-print-directory $$check $(V2_VARS) $(V2_CI_VARS) || exit 1; \
+	done
+	signoff run $(V2_CONFIG) --early $(V2_EARLY) --out build/signoff/v2_early

@@ -20,6 +20,7 @@ proc open_database {path} {
     set db [odb::dbDatabase_create]
     if {[catch {odb::read_db $db $path} message]} {
         fail "cannot read $path: $message"
+        puts "check-floorplan: FAIL"
         exit 1
     }
     return $db
@@ -36,6 +37,16 @@ set floorplan [[$floorplan_db getChip] getBlock]
 set block [[$placed_db getChip] getBlock]
 set dbu [[$placed_db getTech] getDbUnitsPerMicron]
 puts "check: floorplan $::env(FLOORPLAN_DB), placed $::env(PLACED_DB), settings $::env(SETTINGS)"
+
+# Apply a test case's edit to the placed database
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    puts "check: applying $::env(EDIT)"
+    if {[catch {source $::env(EDIT)} message]} {
+        fail "cannot apply $::env(EDIT): $message"
+        puts "check-floorplan: FAIL"
+        exit 1
+    }
+}
 
 # Utilization of the synthesized cells and macros at the floorplan. The
 # core is snapped to whole rows and sites, which moves it by under 0.1
@@ -348,10 +359,19 @@ proc reaches_output {net output} {
     return 0
 }
 
+# Count the scan registers. Spare flip-flops (spare_*) have a tied clock
+# and no chain, so they are left out by name.
 set scan_registers 0
+set spare_registers 0
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} { incr scan_registers }
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_registers
+    } else {
+        incr scan_registers
+    }
 }
+puts "check: $scan_registers scan registers, $spare_registers spare flip-flops skipped by name"
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -401,6 +421,8 @@ pass "$scan_chains chains of $shortest to $longest registers"
 
 if {$failures} {
     puts "check: $failures failures"
+    puts "check-floorplan: FAIL"
     exit 1
 }
 puts "check: floorplan and scan targets met"
+puts "check-floorplan: PASS"

@@ -128,7 +128,7 @@ eco1-views: $(ECO1)/final.gds $(ECO1)/views/$(DESIGN).gds $(ECO1)/views/$(DESIGN
 # tests of the checks themselves run with release 1.0's.
 ECO1_CHECKS := report-scan-enable check-floorplan check-slices check-clock-skew check-scan-shift \
     check-four-state check-idle-power check-slvt integration flat-timing check-view-pin-caps \
-    check-eco1-mutants test-eco1-mutants
+    check-eco1-mutants test-eco1-mutants check-route-markers test-check-route-markers
 ECO1_CHECK_VARS := CHECKS_PREBUILT=1 LOGS=$(ECO1_LOGS) PLACED=$(ECO1)/final.odb SLICED=$(ECO1)/final.odb \
     SKEWED=$(ECO1)/final.odb CHECKS_DB=$(ECO1)/final.odb IDLE_POWER_SPEF=$(ECO1)/final.spef \
     SCAN_ENABLE_DB=$(ECO1)/final.odb SCAN_ENABLE_SPEF=$(ECO1)/final.spef SCAN_CHAINS=$(ECO1)/scan_chains.txt \
@@ -175,3 +175,22 @@ test-eco1-mutants: $(ECO1)/design.json
 	fi
 	@grep "survived: comment_only" $(ECO1)/mutants_no_change.log
 	@echo "test: eco1_mutants_no_change failed the runner"
+
+# Classes of the router's bare check markers on the release's wires and on
+# the ECO's accepted route: every marker must lie at one of the check's tile
+# edges or be a clock rule's spacing, since sign-off's routing check finds
+# no violation on either
+ROUTE_MARKERS_WORK := $(ECO1)/route_markers
+.PHONY: check-route-markers test-check-route-markers
+$(ROUTE_MARKERS_WORK)/grid.json: $(call check_inputs,$(BUILD)/final.odb)
+	@mkdir -p $(@D)
+	DATABASE=$(BUILD)/final.odb GRID=$@ openroad -no_splash -threads 4 -exit scripts/route_markers.tcl \
+	    > $(ROUTE_MARKERS_WORK)/grid.log 2>&1 || { tail -5 $(ROUTE_MARKERS_WORK)/grid.log; exit 1; }
+
+check-route-markers: $(ROUTE_MARKERS_WORK)/grid.json
+	$(PYTHON_EXE) scripts/route_markers.py --report $(ECO1)/reports/release_check_drc.rpt --grid $<
+	$(PYTHON_EXE) scripts/route_markers.py --report $$(ls $(ECO1)/reports/eco1_check_drc_*.rpt | sort -V | tail -1) --grid $<
+
+test-check-route-markers: $(ROUTE_MARKERS_WORK)/grid.json
+	$(call expect_failure,route_markers_unparsed,$(PYTHON_EXE) scripts/route_markers.py \
+	    --report tests/cases/route_markers_unparsed.rpt --grid $<,unparsed|line)

@@ -48,6 +48,7 @@ module four_state_tb;
   real reset_start_ns = 10.0;
   real reset_ns = 8.0 * PCLK_PERIOD;
   real watch_ns = 2000.0;
+  bit scan_out_free = 0;
   bit watching = 0;
   int failures = 0;
   int core_samples = 0;
@@ -89,7 +90,8 @@ module four_state_tb;
       check_known("s_key_tready", 8'(s_key_tready), "core_clk");
       check_known("m_lwe_tvalid", 8'(m_lwe_tvalid), "core_clk");
       check_known("m_lwe_tlast", 8'(m_lwe_tlast), "core_clk");
-      check_known("scan_out", scan_out, "core_clk");
+      if (!scan_out_free)
+        check_known("scan_out", scan_out, "core_clk");
     end
 
   always @(negedge pclk)
@@ -118,6 +120,9 @@ module four_state_tb;
     void'($value$plusargs("reset_start_ns=%f", reset_start_ns));
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("watch_ns=%f", watch_ns));
+    scan_out_free = $test$plusargs("scan_out_free");
+    if (scan_out_free)
+      $display("four_state: scan_out left out, since it shows the last register of each chain");
 
     // Assert both resets from an all-X start
     #(reset_start_ns);

@@ -44,6 +44,17 @@ def instance_names(netlist):
     return names
 
 
+def scan_flip_flops(netlist):
+    """Instance names of the netlist's scan flip-flops (SDFH cells)."""
+    names = []
+    with open(netlist) as text:
+        for line in text:
+            match = re.match(r"\s*SDFH\w*\s+\\?(\S+)\s+\(", line)
+            if match:
+                names.append(match.group(1))
+    return names
+
+
 def main():
     started = time.time()
     parser = argparse.ArgumentParser(description="Flush patterns through every scan chain of a netlist")
@@ -92,6 +103,20 @@ def main():
         finish(False, started)
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     log(f"{sum(lengths)} registers in {CHAINS} chains of {min(lengths)} to {max(lengths)}, from {arguments.chains}")
+
+    # Every scan flip-flop but the spares must be in a chain. Spare
+    # flip-flops (spare_*) have their clock tied and are skipped by name.
+    flip_flops = scan_flip_flops(netlist)
+    spares = [name for name in flip_flops if name.startswith("spare_")]
+    listed = {name for chain in chains.values() for name in chain}
+    unchained = [name for name in flip_flops if not name.startswith("spare_") and name not in listed]
+    log(f"{len(flip_flops)} scan flip-flops in the netlist, {len(spares)} spare flip-flops skipped by name")
+    if not flip_flops:
+        log(f"no scan flip-flop found in {netlist}")
+        finish(False, started)
+    if unchained:
+        log(f"{len(unchained)} scan flip-flops are not in the chains: {', '.join(unchained[:5])}")
+        finish(False, started)
 
     # Every register passes QN to the next SI, so a chain inverts once for each register
     plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)]

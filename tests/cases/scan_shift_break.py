@@ -48,6 +48,27 @@ def main():
         span = scan_input(text, chains[5][300])
         print(f"case: cut the SI net {text[span[0]:span[1]]} of {chains[5][300]}")
         text = text[:span[0]] + text[span[1]:]
+
+    # Take the spare_* name off one spare flip-flop, or add a spare without it
+    elif mode == "unnamed_spare":
+        spare = re.search(r"^(\s*SDFH\w*\s+)spare_(\d+)_flop_(\d+)(\s)", text, re.MULTILINE)
+        if spare:
+            name = f"cluster_{spare.group(2)}_flop_{spare.group(3)}"
+            print(f"case: renamed spare_{spare.group(2)}_flop_{spare.group(3)} to {name}")
+            text = text[:spare.start()] + spare.group(1) + name + spare.group(4) + text[spare.end():]
+        else:
+            end = text.rindex("endmodule")
+            added = (" wire cluster_99_zero;\n"
+                     " wire cluster_99_one;\n"
+                     " TIELOx1_ASAP7_75t_R cluster_99_tielo (.L(cluster_99_zero));\n"
+                     " TIEHIx1_ASAP7_75t_R cluster_99_tiehi (.H(cluster_99_one));\n"
+                     " SDFHx1_ASAP7_75t_R cluster_99_flop_0 (.CLK(cluster_99_zero),\n"
+                     "    .QN(),\n"
+                     "    .D(cluster_99_zero),\n"
+                     "    .SE(cluster_99_one),\n"
+                     "    .SI(cluster_99_zero));\n")
+            text = text[:end] + added + text[end:]
+            print("case: added cluster_99_flop_0 with its clock tied low")
     else:
         sys.exit(f"case: unknown mode {mode}")
 
