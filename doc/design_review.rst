@@ -214,3 +214,97 @@ the write refusal at 0x01C, the qualified crossing against the busy
 synchronizer, the counter and read path timing at 943 ps, idle power, the
 ``[frozen]`` table and equivalence for added and removed cells, and the
 cell budget of about 300.
+
+Release 2.0
+-----------
+
+The plan for release 2.0 (release 1.1's function from synthesis, spare
+cells and a scan enable tree, in release 1.0's die) was read against the
+requirements and the landed design (flow stage scripts, scan stitch,
+floorplan and scan check, ECO 1's route check, run records) by a reviewer
+who had no part in it, across operation, mode changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR14
+     - serious
+     - Goals of at least release 1.0's +2.8 ps setup and +2.214 ps hold on
+       a new placement: the routed ECO aims at 3 ps with a hold floor of 0,
+       and its figures lie within 1 ps of sign-off's, so a port path that
+       lands at +1.5 ps hold is left there and the goals fail at the end of
+       a run of hours.
+     - The block's limits stand. Release 2.0's routed ECO aims at 6 ps
+       setup and 5 ps hold (``flow/v2.mk``), with delay cells only under
+       0, so that the signed-off margins come out at least as large as
+       release 1.0's. A smaller margin is listed with its path and cause.
+     - Release 2.0's runs, with the worst setup and hold paths beside
+       release 1.0's
+   * - DR15
+     - serious
+     - No marker from the router's own check cannot be met: the bare
+       ``drt::check_drc`` reports false markers at its tiles' edges, which
+       sign-off's ``routing`` leaves out, and a new route removes none.
+     - Sign-off's ``router_violations`` = 0 is the route baseline. The 610
+       bare-check markers on release 1.0 were classified.
+     - Run R21: all 610 lie within 0.036 um of the check's 3.99 um tile
+       edges and move with them, none comes from the clock rule;
+       ``make check-route-markers`` in release 1.1's sign-off; sign-off's
+       ``routing`` on release 2.0
+   * - DR16
+     - serious
+     - Memory: each sign-off's ``routing`` reruns the router's checker, so
+       release 2.0's route beside two sign-offs, or three sign-offs
+       together, exceed the 47 GB machine.
+     - Every whole-die router run is heavy, and at most two run at once.
+       ``make signoff`` builds release 2.0 through its views beside
+       releases 1.0 and 1.1 (one route each side), then runs the three
+       sign-offs two at a time. Each stage records its peak memory.
+     - The release run of all three configurations, with its stage times
+       and peak memory. R21 measured the bare check at 27 GB at 4 threads,
+       twice the plan's 13 GB.
+   * - DR17
+     - minor
+     - Spare scan flip-flops placed before the stitch stop it (no clock
+       port behind a tied clock), and spares placed after it fail the
+       chain check (chained registers fewer than scan registers).
+     - Spares go in after the stitch. The stitch, the floorplan and scan
+       check, the scan shift simulation and the four-state netlist run
+       skip ``spare_*`` by name and print how many.
+     - ``test-stitch-spares``, ``test-check-floorplan-spares``, and the
+       bad cases ``scan_shift_unnamed_spare`` and
+       ``four_state_netlist_unnamed_spare`` in ``test-own-checks``, each
+       failing on a spare left unnamed
+   * - DR18
+     - minor
+     - A tree built before the clock tree stage gets a port buffer from
+       ``buffer_ports``, and hold repair can add cells at SE pins, so six
+       levels read as seven or more.
+     - The tree stage (``flow/6_1_scan_enable.tcl``) builds it after the
+       stitch and sets ``dont_touch`` on its buffers and nets, the port's
+       net included, so repair, hold repair and ``buffer_ports`` leave it
+       as built. Levels and arrival are judged on ``final.odb``.
+     - ``make check-scan-enable`` on release 2.0's final database (at most
+       six levels, the port buffer counted, latest arrival at SS at most
+       1.0 ns after the port), and ``test-check-scan-enable``
+   * - DR19
+     - minor
+     - RVT and LVT spares protect nothing, and a metal-only change cannot
+       swap a threshold, while ECO 1's new path needed 62 SLVT swaps.
+     - Six of the twelve gates of each cluster are SLVT.
+     - ``make check-spares``, which counts spares by kind and threshold
+       and fails on a cluster without an SLVT gate
+
+Also checked and found sound: pins and macros from the existing scripts on
+release 1.0's die, starting utilization with ECO 1's cells (about 54.2%),
+the die goal, the number of clusters for a 25 um reach (about 27 to 31),
+spares beside the fixed slice slots, tie-cell repair against
+``dont_touch`` tie cells, the scan enable's setup and hold in shift mode,
+IR drop, idle power, skew, sign-off's handling of spares, the four-state
+check, and byte-for-byte rebuilds at a fixed thread count.

@@ -71,6 +71,52 @@ South     APB, ``pclk``, ``presetn``,            M5       scan x 7.49 to 79.68, 
           109 pins                                        x 103.20 to 178.37
 ========  =====================================  =======  ==================================
 
+Release 2.0
+-----------
+
+Release 2.0 is a drop-in for releases 1.0 and 1.1. It has release 1.1's
+function, re-implemented from synthesis with spare cells for metal-only
+changes and a buffer tree on ``scan_en``. ``make v2-views`` writes its
+hand-off into ``build/yumberry_ks_v2/views/`` with the same file names as
+above, together with ``yumberry_ks_spares.csv``. The outline, every pin
+shape and the supply straps are those of release 1.0, and
+``make check-abstract`` compares the two abstracts pin by pin, so you swap
+the views without moving anything in the row.
+
+The spares stand in 34 clusters of 16 cells, one over each part of a 7 by
+4 grid over the core, one over each control unit (APB registers,
+crossings, sequencer, drain, ingress, extraction, and the key FIFO's
+pointers and counts) and one at the west edge. No standard cell lies more
+than 25 um from a cluster's centre. Each cluster holds:
+
+=====================================  ============================================
+Cells                                  Names (cluster ``NN``)
+=====================================  ============================================
+``INVx2`` in RVT and SLVT              ``spare_NN_inv``, ``spare_NN_inv_sl``
+``BUFx2`` (RVT), ``BUFx4`` (SLVT)      ``spare_NN_buf``, ``spare_NN_buf_sl``
+``NAND2x1`` in RVT and SLVT            ``spare_NN_nand2``, ``spare_NN_nand2_sl``
+``NOR2x1`` in RVT and SLVT             ``spare_NN_nor2``, ``spare_NN_nor2_sl``
+``AOI21x1`` (SLVT), ``OAI21x1`` (RVT)  ``spare_NN_aoi21_sl``, ``spare_NN_oai21``
+``AOI22x1`` (RVT), ``XOR2x1`` (SLVT)   ``spare_NN_aoi22``, ``spare_NN_xor2_sl``
+``SDFHx1`` (RVT), two                  ``spare_NN_flop_0``, ``spare_NN_flop_1``
+``TIEHIx1``, ``TIELOx1`` (RVT)         ``spare_NN_tiehi``, ``spare_NN_tielo``
+=====================================  ============================================
+
+Every gate input is tied to the cluster's ``spare_NN_one`` or
+``spare_NN_zero`` net (the NAND2, AOI21 and AOI22 inputs high, the rest
+low), and every output is open. The flip-flops' ``CLK``, ``D``, ``SI`` and
+``SE`` are tied low. The gates and tie cells carry ``dont_touch``, and
+every spare is placed ``FIRM`` on free sites off the MAC array's slice
+slots. The CSV lists each spare with its master, cluster and place, for
+your ECO planning, and the netlist ``yumberry_ks.v`` holds them all.
+
+To use a spare in a metal-only change, take its inputs off the tie nets,
+connect them and its output to the logic, and reroute those nets. A used
+flip-flop joins the nearest clock leaf net for its clock, and a scan chain
+by its ``SI`` and ``QN`` with its ``SE`` on the nearest leaf of the
+``scan_en`` tree (``scan_enable_1_*_net``). The spare flip-flops are in no
+chain, and the chain checks skip every ``spare_*`` cell by name.
+
 Placing the row
 ---------------
 

@@ -176,8 +176,10 @@ if {[llength $loads] != 1} {
 }
 [lindex $loads 0 0] connect $port_net
 
-# Keep placement repair off the tree. The clock tree stage's buffer_ports
-# may still put a port buffer ahead of it.
+# Keep placement repair off the tree, once its buffers have their supply
+# pins, since global_connect skips dont_touch cells. This also keeps the
+# clock tree stage's buffer_ports off the port.
+global_connect
 foreach object [concat $tree_buffers $tree_nets [list $port_net]] {
     $object setDoNotTouch 1
 }

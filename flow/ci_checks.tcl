@@ -3,6 +3,11 @@ source flow/setup.tcl
 set database $::env(DATABASE)
 load_design $database
 set block [ord::get_db_block]
+
+# Apply a test case's edit
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    source $::env(EDIT)
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
 
@@ -39,6 +44,29 @@ if {$mode eq "func"} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     set setup_report [string trim [sta::redirect_string_end]]
+
+    # Leave out the spare flip-flops' clock pins, which are tied off until
+    # a metal-only change uses them
+    set kept {}
+    set spare_clocks 0
+    foreach line [split $setup_report \n] {
+        if {[regexp {^\s+spare_\d+_flop_\d+/CLK$} $line]} {
+            incr spare_clocks
+        } else {
+            lappend kept $line
+        }
+    }
+    set unclocked_header {^Warning: There are (\d+) unclocked register/latch pins\.$}
+    set setup_report {}
+    foreach line $kept {
+        if {[regexp $unclocked_header $line -> count]} {
+            if {$count == $spare_clocks} continue
+            set line "Warning: There are [expr {$count - $spare_clocks}] other unclocked register/latch pins."
+        }
+        lappend setup_report $line
+    }
+    set setup_report [string trim [join $setup_report \n]]
+    puts "ci: $spare_clocks unclocked clock pins of spare flip-flops skipped by name"
     if {$setup_report ne ""} {
         puts $setup_report
         fail "func.sdc: check_setup reports unconstrained or unclocked paths"
@@ -101,6 +129,8 @@ if {$loose > 10} {
 
 if {$failures} {
     puts "ci: $failures checks failed on $database"
+    puts "check-ci-placement: FAIL"
     exit 1
 }
 puts "ci: constraints, macros and supplies pass on $database"
+puts "check-ci-placement: PASS"
