@@ -115,8 +115,19 @@ $(BUILD)/7_dplace.odb: $(call sums,$(BUILD)/6_2_repair.odb flow/7_dplace.tcl flo
 # Stages after placement load both corners
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl $(SDC)
 
-# Clock tree, with setup and hold repair at both corners
-$(BUILD)/8_cts.odb: $(call sums,$(BUILD)/7_dplace.odb flow/8_cts.tcl flow/mirror_cells.tcl flow/slices.tcl $(CORNER_SETUP))
+# Clock tree, with setup and hold repair at both corners. A buffer master
+# in CTS_TRUNK_SINK_BUFFER gives every register on a trunk net a clock
+# buffer of its own.
+CTS_TRUNK_SINK_BUFFER ?=
+export CTS_TRUNK_SINK_BUFFER
+
+$(BUILD)/cts.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "CTS_TRUNK_SINK_BUFFER=$(CTS_TRUNK_SINK_BUFFER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/8_cts.odb: $(call sums,$(BUILD)/7_dplace.odb flow/8_cts.tcl flow/mirror_cells.tcl flow/slices.tcl $(CORNER_SETUP)) \
+    $(BUILD)/cts.vars
 	$(call openroad_stage,8_cts)
 
 # Global route

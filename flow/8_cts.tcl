@@ -151,6 +151,43 @@ dict for {inst pins} $detached {
 }
 global_connect
 detailed_placement
+
+# Give a register that the tree builder hung on a trunk net, beside the
+# trunk's buffers, a clock buffer of its own where one is named. Such a
+# register is clocked a level ahead of its neighbours.
+if {[info exists ::env(CTS_TRUNK_SINK_BUFFER)] && $::env(CTS_TRUNK_SINK_BUFFER) ne ""} {
+    set trunk_sinks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set tree_buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+                    incr tree_buffers
+                }
+            } elseif {[regexp {^(SDF|DFF|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            }
+        }
+        if {$tree_buffers > 0} {
+            lappend trunk_sinks {*}$registers
+        }
+    }
+    foreach inst $trunk_sinks {
+        set location [[$inst findITerm CLK] getBBox]
+        insert_buffer -buffer_cell $::env(CTS_TRUNK_SINK_BUFFER) -load_pins [get_pins "[$inst getName]/CLK"] \
+            -buffer_name clkbuf_trunk_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _] \
+            -location [list [expr {[$location xMin] / 1000.0}] [expr {[$location yMin] / 1000.0}]]
+        puts "cts: [$inst getName] on a trunk net, given a clock buffer"
+    }
+    puts "cts: [llength $trunk_sinks] registers on trunk nets given a clock buffer"
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Clock pins of registers and SRAMs below a clock net

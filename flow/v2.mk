@@ -17,10 +17,14 @@ V2_ECO_SETUP_TARGET_PS := 6.0
 V2_ECO_HOLD_TARGET_PS := 5.0
 V2_ECO_HOLD_FLOOR_PS := 0.0
 
+# The tree builder hangs two key FIFO registers on trunk nets, 25 ps ahead
+# of every leaf, which takes the core clock skew over its 80 ps limit
+V2_TRUNK_SINK_BUFFER := BUFx4_ASAP7_75t_L
+
 # The release's stage rules, run on release 2.0's build folder with the
 # patched RTL, the fixed core and the two extra stages before repair
 V2_VARS = BUILD=$(V2) RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
-    FLOORPLAN_CORE_UM="$(V2_CORE_UM)" REPAIR_START=$(V2)/6_1_scan_enable.odb \
+    FLOORPLAN_CORE_UM="$(V2_CORE_UM)" REPAIR_START=$(V2)/6_1_scan_enable.odb CTS_TRUNK_SINK_BUFFER=$(V2_TRUNK_SINK_BUFFER) \
     ECO_SETUP_TARGET_PS=$(V2_ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(V2_ECO_HOLD_TARGET_PS) \
     ECO_HOLD_FLOOR_PS=$(V2_ECO_HOLD_FLOOR_PS)
 

@@ -8,11 +8,45 @@ broadcasts to eight such units. It is hardened as one flat ASAP7 block at
 943 ps (1.06 GHz) with eight SRAM macros, and eight copies stand in a row
 along the fabric.
 
-![Routed block](runs/r15_routed.png)
+![Release 2.0, first build](runs/r22_v2.png)
 
-The picture is the routed block of runs R15 and R16, which built the same
-database: mask banks in the north-west, key FIFO macros in the north-east
-over the eight bit-sliced MAC columns (registers in orange).
+The picture is release 2.0's first build (run R22): mask banks in the
+north-west, key FIFO macros in the north-east over the eight bit-sliced
+MAC columns (registers in orange), the 34 spare clusters in magenta and
+the scan enable tree in blue, each buffer joined to its driver.
+
+## Release 2.0 (spare cells and a scan enable tree): not signed off
+
+Release 2.0 is the next base. It is release 1.1's function (the frozen
+RTL and testbench with ECO 1's patches, as `make eco1-src` prepares them)
+re-implemented from synthesis in release 1.0's die, with every pin and
+macro where release 1.0 has them, 544 spare cells in 34 clusters for
+metal-only changes, and a four-level buffer tree on `scan_en` in place of
+release 1.0's chain. `make v2-views` builds it in `build/yumberry_ks_v2/`,
+and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
+
+Release 2.0 is **not signed off**. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` for all three configurations from a clean
+checkout, has not been made, and `runs/signoff.csv` has no record for it
+yet. The first build (run R22, flow scripts of commit 4eb3591) passed
+every sign-off check but `record`, and every own check but the core clock
+skew (80.9 ps at SS against 80 ps). Its hold margin at FF came out below
+release 1.0's. Both are taken up in this commit and described under Open.
+
+| Figure | Release 1.1 (R20) | Release 2.0, first build (R22) |
+|---|---|---|
+| Standard cells (sign-off's count) | 49,279 | 48,806 functional and 544 spares |
+| Spares | none | 544 in 34 clusters (1.11%), farthest cell 20.6 um from a centre |
+| Setup, functional, SS | +7.3 ps | +6.73 ps |
+| Hold, FF | +3.021 ps | +0.58 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst) |
+| Power at the workload | 82.91 mW | 82.59 mW |
+| Idle power, both idle states | 4.72% | 4.54% |
+| Core clock skew, SS | 71.7 ps | 80.9 ps (fails the 80 ps limit) |
+| SLVT share | 10.26% | 9.24% |
+| Scan chains | 8 of 785 | 8 of 785, 68 spare flip-flops in none |
+| Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (read on release 1.0's database) | 4 levels, 428 ps |
+| Router violations (sign-off `routing`) | 0 | 0 |
+| Abstract against release 1.0's | equal | equal (770 pins, 808 shapes) |
 
 ## Release 1.1 (ECO 1, key stall count): SIGNOFF PASS
 
@@ -114,7 +148,40 @@ through them is an estimate with a 10% derate.
 
 ## What is closed and what is open
 
-Figures below are from run R16 for release 1.0 and run R20 for both releases.
+Figures below are from run R16 for release 1.0, run R20 for releases 1.0
+and 1.1, and runs R21 and R22 for release 2.0.
+
+Closed, release 2.0 (not yet as a release):
+- the flow from release 1.1's patched sources, in release 1.0's core
+  (`FLOORPLAN_CORE_UM`), with two stages of its own after the stitch:
+  `flow/6_1_spares.tcl` and `flow/6_1_scan_enable.tcl`. The settings that
+  the shared stages read from the environment (`FLOORPLAN_CORE_UM`,
+  `REPAIR_START`, `CTS_TRUNK_SINK_BUFFER`) leave release 1.0's stages as
+  they were when unset; release 1.0 rebuilt with them gave byte-identical
+  databases through `7_dplace.odb`, and `make` finds release 1.0's and
+  1.1's builds up to date;
+- spares: 34 clusters of 16 (six SLVT gates, two scan flip-flops, a tie-high
+  and a tie-low each), on a 7 by 4 grid with a cluster over each control
+  unit, fixed on free sites off the slice slots, gates and ties
+  `dont_touch`. On R22's final database the farthest cell is 20.6 um from a
+  centre. `make check-spares` reports counts by kind and threshold and the
+  reach, and writes the listing for the integration guide;
+- the scan enable tree: four levels of buffers at the centres of their
+  sinks, 6,302 SE pins, latest arrival 428 ps after the port at SS (R22),
+  kept as built by `dont_touch`. `make check-scan-enable` fails past six
+  levels or 1.0 ns, and fails on release 1.0's chain;
+- the abstract: outline, 770 pins and 808 pin shapes equal release 1.0's
+  (`make check-abstract`);
+- chain checks that skip spares by name and say so (the stitch, the
+  floorplan and scan check, scan shift and the new four-state run on the
+  netlist), each seen failing on a spare left unnamed;
+- sign-off's `routing` as the route baseline: the 610 bare-check markers on
+  release 1.0 are the check's tile-edge artifacts (R21);
+- the sign-off configuration `signoff/yumberry_ks_v2.toml` with release
+  1.1's crossings, allowances and benches; no entry was needed for the
+  spares;
+- DR14 to DR19 in the design review, the spares in the integration guide,
+  and CI on release 2.0's flow through the tree stage.
 
 Closed, release 1.0:
 - specification, interface, integration guide and design review (`doc/`);
@@ -190,21 +257,50 @@ Closed, ECO 1:
   since the ECO's route and router check (about 30 GB together) beside
   another route ran the machine out of memory.
 
-Open:
+Open, release 2.0:
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout with an empty build folder for all three configurations, has
+  not been made. So release 2.0 is not signed off, its time and peak
+  memory under DR16's schedule are not measured, and releases 1.0 and 1.1
+  have not yet been rebuilt byte for byte by the new `make signoff`.
+  `runs/signoff.csv` has no rows for `yumberry_ks_v2`, so sign-off's
+  `record` check fails until `signoff run --record` is run on the build
+  that the release run repeats.
+- Core clock skew: 80.9 ps at SS in R22, over the 80 ps limit, from two key
+  FIFO registers that the tree builder hung on trunk nets. The fix
+  (`CTS_TRUNK_SINK_BUFFER`, a clock buffer for each such register) is in
+  the flow; see the next build below for its figure.
+- Hold margin at FF: +0.58 ps in R22, smaller than release 1.0's +2.214 ps,
+  at the same endpoint, `s_acc_tvalid` into `u_ingress.wake_q`, where every
+  cell is at the slowest threshold, so threshold swaps cannot help. Delay
+  cells through the routed ECO did not converge (R22, three attempts in 33
+  minutes, DRT-1231 twice and 4 markers). The margin is listed here and is
+  not a goal; the block's limit (hold >= 0) is met.
+
+Open, release 1.0:
 - Release 1.0's delay-cell path of `flow/10_eco.tcl` (used only above the
   default 3 ps hold target) still has no clean run from start to end
-  (run R10). That script is frozen with release 1.0; ECO 1's own stage,
-  which judges each attempt on the saved wires, is the one with clean
-  runs (R17, R20).
+  (run R10, and again on release 2.0's database in R22). That script is
+  frozen with release 1.0; ECO 1's own stage, which judges each attempt
+  on the saved wires, is the one with clean runs (R17, R20).
 
 Known weaknesses:
 - The detailed router works over the whole die whatever an ECO routes,
   about 9 to 15 minutes and 17 GB an attempt at 8 threads (R20), and every
   ECO attempt on this block first stops on DRT-1231 at
   `u_drain.m_lwe_tdata[191]/SE`, which costs one attempt.
-- The router's own check marks 610 spots on release 1.0's wires, which
-  sign-off's routing and DRC checks pass. ECO 1's route is accepted with
-  34 more of those kinds (R20), which sign-off's checks also pass.
+- The router's bare check (`drt::check_drc`) marks 610 spots on release
+  1.0's wires, which sign-off's routing and DRC checks pass. Run R21 found
+  every one of them within 0.036 um of the bare check's 3.99 um tile edges
+  (7 by 7 GCells): with the GCell grid shifted by half a tile none of them
+  came back and 184 others appeared at the new edges, and with the clock
+  tree's double-spacing rules taken off the report was the same byte for
+  byte. They are artifacts of the bare check's tiles, not of the wires or
+  the clock rule. ECO 1's 34 further markers (R20) are of the same class.
+  `make check-route-markers` classifies both reports in release 1.1's
+  sign-off, and sign-off's `routing` (`router_violations` = 0) is the
+  route baseline from release 2.0 on. The bare check took about 27 GB at
+  4 threads in R21.
 - The stage reads the hold endpoints that it buffers on release 1.0's
   wires, before the ECO. An endpoint that the ECO itself takes under its
   3 ps target gets only threshold swaps; sign-off's `goals` check then
@@ -217,9 +313,13 @@ Known weaknesses:
   target less the difference to sign-off's extraction. The worst paths run
   from `m_lwe_tready` to the 256 output register enables and through the
   +1 carry of the negation in `ks_extract`.
-- The `scan_en` tree is a chain of about 90 buffers from placement's slew
-  repair, not a balanced tree. It reaches its last SE pin 3.0 ns after the
-  port at SS, which the 10 ns shift period holds with 3.9 ns to spare.
+- In releases 1.0 and 1.1 `scan_en` is a chain from placement's slew
+  repair (up to 45 buffers deep, 249 in all), not a balanced tree. It
+  reaches its last SE pin 2,969 ps after the port at SS, which the 10 ns
+  shift period holds with 3.9 ns to spare. Release 2.0 replaces it with a
+  four-level tree. Release 2.0's `scan_en` port drives the tree's root
+  directly, with no port buffer, so its input pin in the views carries
+  the wire to the root.
 - The models' clock-to-output delays were matched to the layout at a 10
   fF load only.
 - No top power grid was built over the placed row and nothing was routed
@@ -254,11 +354,16 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, ECO 1's lock, design and bench on the patched copy, then the flow through scan stitching with the floorplan, scan and constraint checks and sign-off's early checks |
-| `make place`, `make route`, `make eco`, `make gds`, `make views` | The flow stage by stage in `build/yumberry_ks/` |
-| `make signoff` | Release 1.0's flow to GDS and views and ECO 1's stage, then release 1.0's `signoff run` and every own check, and beside them ECO 1's views, `signoff run` and own checks. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
+| `make ci` | The test command: release 1.0's bench, coverage and mutants, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
+| `make place`, `make route`, `make eco`, `make gds`, `make views` | Release 1.0's flow stage by stage in `build/yumberry_ks/` |
+| `make v2-synth`, `v2-floorplan`, `v2-pdn`, `v2-scan`, `v2-gplace`, `v2-stitch`, `v2-spares`, `v2-scan-enable-tree`, `v2-repair`, `v2-place`, `v2-cts`, `v2-grt`, `v2-route`, `v2-eco`, `v2-gds`, `v2-views` | Release 2.0's flow stage by stage in `build/yumberry_ks_v2/`, from release 1.1's patched sources |
+| `make signoff` | Release 2.0's flow to its views beside release 1.0's flow to its views and ECO 1's stage, then the three sign-offs (`signoff run` and every own check), two at a time. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.0's database, and its GDS and views, in `build/yumberry_ks_eco1/` |
-| `make signoff-release`, `make signoff-eco1` | One release's sign-off and own checks |
+| `make signoff-release`, `make signoff-eco1`, `make signoff-v2` | One release's sign-off and own checks |
+| `make check-spares`, `make test-check-spares` | Spare clusters (mix, thresholds, ties, protection, share and reach) and their bad cases |
+| `make check-abstract`, `make test-check-abstract` | Release 2.0's abstract against release 1.0's, outline and every pin shape, and the bad case |
+| `make check-scan-enable`, `make test-check-scan-enable` | The scan enable tree's levels and latest arrival in shift mode at SS against six levels and 1.0 ns, and the bad case |
+| `make check-route-markers` | Classes of the router's bare check markers on release 1.0 and on ECO 1's route |
 | `make check-eco1-mutants`, `make test-eco1-mutants` | The hand-written mutants of the key stall logic through the bench's `key_stalls` run, and the runner's bad case |
 | `make check-view-pin-caps`, `make test-view-pin-caps` | Every timing model pin's capacitance against the layout, and the bad case |
 | `make check-floorplan`, `make check-slices` | Floorplan, scan and slice-placement checks on the placed database |
