@@ -244,3 +244,25 @@ utilization is given instead.
      - 48,744 / 49,002
      - 6,878 / 6,904
      - `R20 <r20_release.rst>`_
+   * - R21
+     - b8e9298
+     - the router's bare check markers on release 1.0 classified: tile size, a shifted grid and the clock rules taken off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 610 bare-check markers, all at the check's tile edges; 0 (sign-off)
+     - 48,744
+     - 6,878
+     - `R21 <r21_route_markers.rst>`_
+   * - R22
+     - 4eb3591
+     - release 2.0's first build (spares, scan enable tree) to views, sign-off without ``--release`` and every own check
+     - +6.7
+     - 0.0
+     - +0.58 (FF), sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,806 and 544 spares
+     - 6,875
+     - `R22 <r22_v2_first_build.rst>`_
