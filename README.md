@@ -8,9 +8,9 @@ broadcasts to eight such units. It is hardened as one flat ASAP7 block at
 943 ps (1.06 GHz) with eight SRAM macros, and eight copies stand in a row
 along the fabric.
 
-![Release 2.0, first build](runs/r22_v2.png)
+![Release 2.0, second build](runs/r23_v2.png)
 
-The picture is release 2.0's first build (run R22): mask banks in the
+The picture is release 2.0's second build (run R23): mask banks in the
 north-west, key FIFO macros in the north-east over the eight bit-sliced
 MAC columns (registers in orange), the 34 spare clusters in magenta and
 the scan enable tree in blue, each buffer joined to its driver.
@@ -25,28 +25,41 @@ metal-only changes, and a four-level buffer tree on `scan_en` in place of
 release 1.0's chain. `make v2-views` builds it in `build/yumberry_ks_v2/`,
 and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
 
-Release 2.0 is **not signed off**. Its release run, `make signoff
+Release 2.0 is **not signed off**: its release run, `make signoff
 SIGNOFF_FLAGS=--release` for all three configurations from a clean
-checkout, has not been made, and `runs/signoff.csv` has no record for it
-yet. The first build (run R22, flow scripts of commit 4eb3591) passed
-every sign-off check but `record`, and every own check but the core clock
-skew (80.9 ps at SS against 80 ps). Its hold margin at FF came out below
-release 1.0's. Both are taken up in this commit and described under Open.
+checkout, has not been made. The flow of commit 81bf996 gave development
+build R23, on which `signoff run --record` ended in SIGNOFF PASS (28
+passed, the record written to `runs/signoff.csv`), and the skew, scan
+enable, spare, abstract, slice and floorplan checks passed. The first
+build, R22, had passed every own check, integration and flat timing of
+eight copies among them, except the core clock skew (80.9 ps), which R23
+fixed. The hold margin at FF is smaller than release 1.0's (see Open).
 
-| Figure | Release 1.1 (R20) | Release 2.0, first build (R22) |
+| Figure | Release 1.1 (R20) | Release 2.0 (R23, development build) |
 |---|---|---|
-| Standard cells (sign-off's count) | 49,279 | 48,806 functional and 544 spares |
+| Standard cells (sign-off's count) | 49,279 | 48,816 functional and 544 spares |
 | Spares | none | 544 in 34 clusters (1.11%), farthest cell 20.6 um from a centre |
-| Setup, functional, SS | +7.3 ps | +6.73 ps |
-| Hold, FF | +3.021 ps | +0.58 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst) |
-| Power at the workload | 82.91 mW | 82.59 mW |
-| Idle power, both idle states | 4.72% | 4.54% |
-| Core clock skew, SS | 71.7 ps | 80.9 ps (fails the 80 ps limit) |
-| SLVT share | 10.26% | 9.24% |
+| Setup, functional, SS | +7.3 ps | +6.96 ps |
+| Hold, FF | +3.021 ps | +0.491 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst) |
+| Power at the workload | 82.91 mW | 82.62 mW |
+| Idle power, both idle states | 4.72% | 4.54% (R22) |
+| Core clock skew, SS / FF | 71.7 / 45.8 ps | 55.5 / 33.5 ps |
+| SLVT share | 10.26% | 9.24% (R22) |
 | Scan chains | 8 of 785 | 8 of 785, 68 spare flip-flops in none |
-| Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (read on release 1.0's database) | 4 levels, 428 ps |
+| Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (read on release 1.0's database) | 4 levels, 430 ps |
 | Router violations (sign-off `routing`) | 0 | 0 |
 | Abstract against release 1.0's | equal | equal (770 pins, 808 shapes) |
+
+Records: [runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
+[runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst), with stage
+times and peak memory, and [runs/r21_route_markers.rst](runs/r21_route_markers.rst)
+for the router's bare check markers. CI (`.ci/run`) passed in a fresh
+clone of 4eb3591 with an empty HOME in 894 s; see Use for the run of the
+landed commit.
+
+To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
+patched sources first). `make signoff` builds and signs off all three
+releases.
 
 ## Release 1.1 (ECO 1, key stall count): SIGNOFF PASS
 
@@ -149,7 +162,7 @@ through them is an estimate with a 10% derate.
 ## What is closed and what is open
 
 Figures below are from run R16 for release 1.0, run R20 for releases 1.0
-and 1.1, and runs R21 and R22 for release 2.0.
+and 1.1, and runs R21 to R23 for release 2.0.
 
 Closed, release 2.0 (not yet as a release):
 - the flow from release 1.1's patched sources, in release 1.0's core
@@ -157,17 +170,17 @@ Closed, release 2.0 (not yet as a release):
   `flow/6_1_spares.tcl` and `flow/6_1_scan_enable.tcl`. The settings that
   the shared stages read from the environment (`FLOORPLAN_CORE_UM`,
   `REPAIR_START`, `CTS_TRUNK_SINK_BUFFER`) leave release 1.0's stages as
-  they were when unset; release 1.0 rebuilt with them gave byte-identical
-  databases through `7_dplace.odb`, and `make` finds release 1.0's and
-  1.1's builds up to date;
+  they were when unset. Release 1.0 rebuilt with the first two gave
+  byte-identical databases through `7_dplace.odb`; the release run is to
+  show the rest;
 - spares: 34 clusters of 16 (six SLVT gates, two scan flip-flops, a tie-high
   and a tie-low each), on a 7 by 4 grid with a cluster over each control
   unit, fixed on free sites off the slice slots, gates and ties
-  `dont_touch`. On R22's final database the farthest cell is 20.6 um from a
+  `dont_touch`. On R23's final database the farthest cell is 20.6 um from a
   centre. `make check-spares` reports counts by kind and threshold and the
   reach, and writes the listing for the integration guide;
 - the scan enable tree: four levels of buffers at the centres of their
-  sinks, 6,302 SE pins, latest arrival 428 ps after the port at SS (R22),
+  sinks, 6,302 SE pins, latest arrival 430 ps after the port at SS (R23),
   kept as built by `dont_touch`. `make check-scan-enable` fails past six
   levels or 1.0 ns, and fails on release 1.0's chain;
 - the abstract: outline, 770 pins and 808 pin shapes equal release 1.0's
@@ -179,7 +192,11 @@ Closed, release 2.0 (not yet as a release):
   release 1.0 are the check's tile-edge artifacts (R21);
 - the sign-off configuration `signoff/yumberry_ks_v2.toml` with release
   1.1's crossings, allowances and benches; no entry was needed for the
-  spares;
+  spares; SIGNOFF PASS without `--release` on R23, and its record in
+  `runs/signoff.csv`;
+- the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23, after R22's
+  80.9 ps, by a clock buffer for each register that the tree builder hangs
+  on a trunk net (`CTS_TRUNK_SINK_BUFFER`, set for release 2.0 only);
 - DR14 to DR19 in the design review, the spares in the integration guide,
   and CI on release 2.0's flow through the tree stage.
 
@@ -262,20 +279,23 @@ Open, release 2.0:
   checkout with an empty build folder for all three configurations, has
   not been made. So release 2.0 is not signed off, its time and peak
   memory under DR16's schedule are not measured, and releases 1.0 and 1.1
-  have not yet been rebuilt byte for byte by the new `make signoff`.
-  `runs/signoff.csv` has no rows for `yumberry_ks_v2`, so sign-off's
-  `record` check fails until `signoff run --record` is run on the build
-  that the release run repeats.
-- Core clock skew: 80.9 ps at SS in R22, over the 80 ps limit, from two key
-  FIFO registers that the tree builder hung on trunk nets. The fix
-  (`CTS_TRUNK_SINK_BUFFER`, a clock buffer for each such register) is in
-  the flow; see the next build below for its figure.
-- Hold margin at FF: +0.58 ps in R22, smaller than release 1.0's +2.214 ps,
-  at the same endpoint, `s_acc_tvalid` into `u_ingress.wake_q`, where every
-  cell is at the slowest threshold, so threshold swaps cannot help. Delay
-  cells through the routed ECO did not converge (R22, three attempts in 33
-  minutes, DRT-1231 twice and 4 markers). The margin is listed here and is
-  not a goal; the block's limit (hold >= 0) is met.
+  have not yet been rebuilt byte for byte by the new `make signoff`
+  (release 1.0 was rebuilt byte for byte through `7_dplace.odb` with the
+  changed floorplan, stitch and repair scripts; its clock tree stage was
+  not rebuilt after that stage gained `CTS_TRUNK_SINK_BUFFER`). The run was not started, because the development
+  builds took this session's time and the run takes an estimated three to
+  four hours. Release 2.0's record in `runs/signoff.csv` is R23's; if the
+  flow changes before the release run, it must be written again.
+- Hold margin at FF: +0.491 ps in R23 (+0.58 ps in R22), smaller than
+  release 1.0's +2.214 ps, at the same endpoint, `s_acc_tvalid` into
+  `u_ingress.wake_q`. That register has the latest core clock pin at FF
+  (281.0 ps against an earliest of 247.6 ps), and the port's hold budget
+  counts from the mean clock arrival. Every cell on the path is at the
+  slowest threshold, so threshold swaps cannot help, and delay cells
+  through the routed ECO did not converge (R22: three attempts in 33
+  minutes, DRT-1231 twice, then 4 markers). The margin is listed here and
+  is not a goal; the block's limit (hold >= 0) is met. Setup at SS is
+  +6.96 ps, 4.2 ps above release 1.0's.
 
 Open, release 1.0:
 - Release 1.0's delay-cell path of `flow/10_eco.tcl` (used only above the
