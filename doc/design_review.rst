@@ -268,7 +268,8 @@ who had no part in it, across operation, mode changes and budgets.
        sign-offs two at a time. Each stage records its peak memory.
      - The release run of all three configurations, with its stage times
        and peak memory. R21 measured the bare check at 27 GB at 4 threads,
-       twice the plan's 13 GB.
+       twice the plan's 13 GB; in R22 sign-off's own run peaked at 7.6 GB
+       in one process, and a detailed route at 17.3 GB (R22, R23).
    * - DR17
      - minor
      - Spare scan flip-flops placed before the stitch stop it (no clock

@@ -266,3 +266,14 @@ utilization is given instead.
      - 48,806 and 544 spares
      - 6,875
      - `R22 <r22_v2_first_build.rst>`_
+   * - R23
+     - 81bf996
+     - release 2.0's second build from the clock tree on, registers on trunk nets buffered; sign-off with ``--record``, skew, scan enable, spare, abstract, slice and floorplan checks
+     - +7.0
+     - 0.0
+     - +0.49 (FF), sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,816 and 544 spares
+     - 6,877
+     - `R23 <r23_v2_second_build.rst>`_

@@ -346,6 +346,16 @@ Known weaknesses:
   at the top. The key broadcast's wire delays in the integration guide are
   estimates from Liberty and the kit's wire data, not from a layout.
 - Sign-off's DRC runs its deck on 50 of the die's 247 windows a run.
+- The four-state run on a netlist does not judge `scan_out`, which the
+  last register of each chain drives and which can be a data register
+  without a reset (release 1.0 reads `xxxx111x` there). The run on the
+  RTL still judges it.
+- The scan enable check's bad case adds two buffers ahead of the tree and
+  is judged against the unedited tree's own depth and arrival, because
+  release 2.0's tree with two more levels (6, 463 ps) is still inside the
+  limits of six levels and 1.0 ns.
+- The spare report measures reach from each cell's centre to the nearest
+  cluster's centre in a straight line; a route to a spare is longer.
 - `write_timing_model` writes the two setup arcs of each reset input in
   an order that does not repeat, so two builds give timing models that
   differ in that order alone (runs R15 and R16).
