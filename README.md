@@ -53,9 +53,10 @@ fixed. The hold margin at FF is smaller than release 1.0's (see Open).
 Records: [runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
 [runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst), with stage
 times and peak memory, and [runs/r21_route_markers.rst](runs/r21_route_markers.rst)
-for the router's bare check markers. CI (`.ci/run`) passed in a fresh
-clone of 4eb3591 with an empty HOME in 894 s; see Use for the run of the
-landed commit.
+for the router's bare check markers. CI (`.ci/run`, which calls `make
+ci`) passed in a fresh clone of e93a3f2 with an empty HOME in 1,000 s,
+with a sign-off run beside it; later commits change only run records, the
+record and documents.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
