@@ -5,7 +5,8 @@ R23 rebuilt release 2.0 from the clock tree stage on, with the flow of
 commit 81bf996 (``make v2-route``, then ``make v2-eco v2-gds v2-views``,
 all at 8 threads), and ran ``signoff run signoff/yumberry_ks_v2.toml
 --record`` on it, followed by the skew, scan enable, spare, abstract,
-slice and floorplan checks. It fixed R22's skew miss. The hold margin at FF
+slice and floorplan checks, and then ``make signoff-v2`` (sign-off against
+that record and every own check). It fixed R22's skew miss. The hold margin at FF
 is still smaller than release 1.0's, at the same port endpoint.
 
 .. image:: r23_v2.png
@@ -63,9 +64,31 @@ Own checks
     abstract: no differences
     slices: 2304 registers, 0 beyond 2.0 um, worst 0.00 um
 
-The scan shift, four-state, idle power, SLVT, model pin capacitance,
-integration and flat timing checks were not rerun on R23. They passed on
-R22, whose placement is the same up to the clock tree.
+``make signoff-v2 CHECKS_PREBUILT=1`` then ran sign-off again, now
+against the record, and every own check on R23's database and views::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS yumberry_ks_v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check-scan-shift: PASS
+    check-four-state: PASS
+    check-four-state-netlist: PASS
+    power: idle_started: 4.57% of full load, within the limit of 15.0%
+    slvt: SLVT share 9.32%, limit 35%
+    check-view-pin-caps: every model pin at ss within its tolerance
+    check-view-pin-caps: every model pin at ff within its tolerance
+    check-integration-row: PASS
+    check-integration-abstract: PASS
+    check-integration-gds: PASS
+    check-flat-timing: ss:func 7940 port checks compared, largest difference -0.001 ps at unit0_apb_paddr[2] max
+    check-flat-timing: ff:func 7940 port checks compared, largest difference -0.000 ps at unit0_apb_pwdata[6] max
+    check-flat-timing: PASS
+    test: every spare bad case failed its check
+    test: the stitch stopped on the unnamed spare and skipped the named one
+    signoff: release 2.0 passed every check
+
+Flat timing of eight copies gives internal hold at FF of +5.26 ps and
+internal setup at SS of +6.96 ps. Every bad case of the new checks failed
+as it must.
 
 Worst paths against release 1.0
 -------------------------------

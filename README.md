@@ -28,12 +28,13 @@ and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
 Release 2.0 is **not signed off**: its release run, `make signoff
 SIGNOFF_FLAGS=--release` for all three configurations from a clean
 checkout, has not been made. The flow of commit 81bf996 gave development
-build R23, on which `signoff run --record` ended in SIGNOFF PASS (28
-passed, the record written to `runs/signoff.csv`), and the skew, scan
-enable, spare, abstract, slice and floorplan checks passed. The first
-build, R22, had passed every own check, integration and flat timing of
-eight copies among them, except the core clock skew (80.9 ps), which R23
-fixed. The hold margin at FF is smaller than release 1.0's (see Open).
+build R23. `signoff run --record` on it wrote release 2.0's record to
+`runs/signoff.csv`, and `make signoff-v2` then gave **SIGNOFF PASS** (29
+passed, record 21 of 21) and ended `signoff: release 2.0 passed every
+check`, with every own check and bad case passing, integration and flat
+timing of eight copies among them. The first build, R22, had missed the
+core clock skew (80.9 ps), which R23 fixed. The hold margin at FF is
+smaller than release 1.0's (see Open).
 
 | Figure | Release 1.1 (R20) | Release 2.0 (R23, development build) |
 |---|---|---|
@@ -42,13 +43,14 @@ fixed. The hold margin at FF is smaller than release 1.0's (see Open).
 | Setup, functional, SS | +7.3 ps | +6.96 ps |
 | Hold, FF | +3.021 ps | +0.491 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst) |
 | Power at the workload | 82.91 mW | 82.62 mW |
-| Idle power, both idle states | 4.72% | 4.54% (R22) |
+| Idle power, both idle states | 4.72% | 4.57% |
 | Core clock skew, SS / FF | 71.7 / 45.8 ps | 55.5 / 33.5 ps |
-| SLVT share | 10.26% | 9.24% (R22) |
+| SLVT share | 10.26% | 9.32% |
 | Scan chains | 8 of 785 | 8 of 785, 68 spare flip-flops in none |
 | Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (read on release 1.0's database) | 4 levels, 430 ps |
 | Router violations (sign-off `routing`) | 0 | 0 |
 | Abstract against release 1.0's | equal | equal (770 pins, 808 shapes) |
+| Flat timing of eight copies against the models | 7,892 port checks a corner within 0.001 ps | 7,940 port checks a corner within 0.001 ps |
 
 Records: [runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
 [runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst), with stage
@@ -193,8 +195,8 @@ Closed, release 2.0 (not yet as a release):
   release 1.0 are the check's tile-edge artifacts (R21);
 - the sign-off configuration `signoff/yumberry_ks_v2.toml` with release
   1.1's crossings, allowances and benches; no entry was needed for the
-  spares; SIGNOFF PASS without `--release` on R23, and its record in
-  `runs/signoff.csv`;
+  spares; SIGNOFF PASS without `--release` on R23 (record 21 of 21), its
+  record in `runs/signoff.csv`, and every own check passing on R23;
 - the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23, after R22's
   80.9 ps, by a clock buffer for each register that the tree builder hangs
   on a trunk net (`CTS_TRUNK_SINK_BUFFER`, set for release 2.0 only);
