@@ -81,7 +81,7 @@ configuration. The record is written from the database that the release
 run will rebuild, not from R22's.
 
 The largest single process of the sign-off run took 7.6 GB, and the whole
-machine 17.4 GB at the most, with a flow stage and helper sessions
+machine 17.4 GB at the most, with a flow stage and other checks
 running. Sign-off's ``routing`` check is therefore far lighter than the
 bare ``drt::check_drc`` of run R21 (27 GB at 4 threads).
 
