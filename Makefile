@@ -280,8 +280,31 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci: ci-function
+	$(MAKE) test-signoff-dispatch
 	$(MAKE) ci-eco1
 	$(MAKE) ci-v2
+
+# make signoff's dispatch must reach each of the three sign-offs once. The
+# bad case, tests/cases/signoff_dispatch_bad.mk, is the placeholder that
+# stopped every branch of the first release run of release 2.0, and must fail.
+.PHONY: test-signoff-dispatch
+test-signoff-dispatch:
+	@mkdir -p $(LOGS)
+	@$(SIGNOFF_DISPATCH) SIGNOFF_BRANCH_DRY=1 > $(LOGS)/signoff_dispatch$(if $(TEST_DISPATCH_BAD),_inner).log 2>&1 \
+	    || { cat $(LOGS)/signoff_dispatch$(if $(TEST_DISPATCH_BAD),_inner).log; echo "test-signoff-dispatch: FAIL"; exit 1; }
+	@for pair in "v2 signoff-v2" "release signoff-release" "eco1 signoff-eco1"; do \
+	    set -- $$pair; \
+	    [ "$$(grep -c "^signoff: branch $$1 runs $$2$$" $(LOGS)/signoff_dispatch$(if $(TEST_DISPATCH_BAD),_inner).log)" = 1 ] \
+	        || { cat $(LOGS)/signoff_dispatch$(if $(TEST_DISPATCH_BAD),_inner).log; echo "test-signoff-dispatch: FAIL: branch $$1"; exit 1; }; \
+	done
+	@echo "test-signoff-dispatch: PASS, each of $(SIGNOFF_BRANCHES) reached its sign-off once"
+	@if [ -n "$(TEST_DISPATCH_BAD)" ]; then exit 0; fi; \
+	if $(MAKE) --no-print-directory -f Makefile -f tests/cases/signoff_dispatch_bad.mk test-signoff-dispatch \
+	    TEST_DISPATCH_BAD=1 > $(LOGS)/signoff_dispatch_bad.log 2>&1; then \
+	    cat $(LOGS)/signoff_dispatch_bad.log; echo "test-signoff-dispatch: the bad placeholder passed, which is wrong"; exit 1; \
+	fi
+	@if [ -n "$(TEST_DISPATCH_BAD)" ]; then exit 0; fi; grep "no branch" $(LOGS)/signoff_dispatch_bad.log | head -1
+	@if [ -n "$(TEST_DISPATCH_BAD)" ]; then exit 0; fi; echo "test-signoff-dispatch: the bad placeholder failed the test"
 
 # Core clock skew at SS and FF, one session a corner
 SKEWED ?= $(BUILD)/final.odb
@@ -342,14 +365,22 @@ signoff:
 	cat $(V2_LOGS)/build.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: the three sign-offs run two at a time, each output in its build folder's logs/signoff.log"; \
-	printf '%s\n' v2 release eco1 | xargs -P 2 -I BRANCH make --no-print-directory signoff-branch BRANCH=BRANCH \
-	    || failed="$$failed sign-off"; \
+	$(SIGNOFF_DISPATCH) || failed="$$failed sign-off"; \
 	for branch in $(V2_LOGS) $(LOGS) $(ECO1_LOGS); do cat $$branch/signoff.log; done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: the three releases passed every check"
 
-# One sign-off with its own checks, its output kept in its logs
+# The three sign-offs, two at a time. xargs -I replaces its placeholder
+# wherever it stands in an argument, so the placeholder is {} and never a
+# word of the command (with BRANCH, BRANCH=BRANCH became v2=v2 and every
+# branch stopped on "no branch").
+SIGNOFF_BRANCHES := v2 release eco1
+SIGNOFF_DISPATCH = printf '%s\n' $(SIGNOFF_BRANCHES) | xargs -P 2 -I {} make --no-print-directory signoff-branch BRANCH={}
+
+# One sign-off with its own checks, its output kept in its logs.
+# SIGNOFF_BRANCH_DRY=1 names the branch's target and runs nothing.
 BRANCH ?=
+SIGNOFF_BRANCH_DRY ?=
 signoff-branch:
 	@case "$(BRANCH)" in \
 	    release) target=signoff-release; log=$(LOGS)/signoff.log ;; \
@@ -357,6 +388,7 @@ signoff-branch:
 	    v2) target=signoff-v2; log=$(V2_LOGS)/signoff.log ;; \
 	    *) echo "signoff: no branch $(BRANCH)"; exit 1 ;; \
 	esac; \
+	if [ -n "$(SIGNOFF_BRANCH_DRY)" ]; then echo "signoff: branch $(BRANCH) runs $$target"; exit 0; fi; \
 	echo "signoff: $$target starts at $$(date +%H:%M:%S)"; \
 	make --no-print-directory $$target CHECKS_PREBUILT=1 > $$log 2>&1; status=$$?; \
 	echo "signoff: $$target ends at $$(date +%H:%M:%S) with status $$status"; \
