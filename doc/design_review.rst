@@ -245,7 +245,10 @@ who had no part in it, across operation, mode changes and budgets.
        0, so that the signed-off margins come out at least as large as
        release 1.0's. A smaller margin is listed with its path and cause.
      - Release 2.0's runs, with the worst setup and hold paths beside
-       release 1.0's
+       release 1.0's (R23, R24). Setup at SS came out at +6.96 ps; hold at
+       FF at +0.491 ps, smaller than release 1.0's, at the same endpoint
+       (``s_acc_tvalid`` to ``u_ingress.wake_q``), listed in the README
+       with its cause
    * - DR15
      - serious
      - No marker from the router's own check cannot be met: the bare
@@ -266,10 +269,14 @@ who had no part in it, across operation, mode changes and budgets.
        ``make signoff`` builds release 2.0 through its views beside
        releases 1.0 and 1.1 (one route each side), then runs the three
        sign-offs two at a time. Each stage records its peak memory.
-     - The release run of all three configurations, with its stage times
-       and peak memory. R21 measured the bare check at 27 GB at 4 threads,
-       twice the plan's 13 GB; in R22 sign-off's own run peaked at 7.6 GB
-       in one process, and a detailed route at 17.3 GB (R22, R23).
+     - The release run of all three configurations, R24, with its stage
+       times and peak memory: the two routes side by side peaked at 35.2
+       GB used, the three sign-offs two at a time at 36.7 GB, and the
+       whole run at 44.2 GB in ECO 1's router check (26.9 GB beside the
+       ECO stage's own 17 GB), when nothing else heavy ran. R21 measured
+       the bare check at 27 GB at 4 threads, twice the plan's 13 GB.
+       ``test-signoff-dispatch`` checks that the dispatch reaches each
+       sign-off once
    * - DR17
      - minor
      - Spare scan flip-flops placed before the stitch stop it (no clock

@@ -277,3 +277,14 @@ utilization is given instead.
      - 48,816 and 544 spares
      - 6,877
      - `R23 <r23_v2_second_build.rst>`_
+   * - R24
+     - 1855bcc, 442462d
+     - release run of all three configurations from a clean checkout with an empty build folder: builds at 1855bcc, stopped at the sign-off dispatch; the three sign-offs with ``--release`` and every own check at 442462d on the same folder
+     - +7.0 (2.0), +2.8 (1.0), +7.3 (1.1)
+     - 0.0
+     - +0.49 (2.0), +2.2 (1.0), +3.0 (1.1), FF, sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,816 and 544 spares
+     - 6,877
+     - `R24 <r24_release.rst>`_

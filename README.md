@@ -8,14 +8,15 @@ broadcasts to eight such units. It is hardened as one flat ASAP7 block at
 943 ps (1.06 GHz) with eight SRAM macros, and eight copies stand in a row
 along the fabric.
 
-![Release 2.0, second build](runs/r23_v2.png)
+![Release 2.0](runs/r23_v2.png)
 
-The picture is release 2.0's second build (run R23): mask banks in the
-north-west, key FIFO macros in the north-east over the eight bit-sliced
-MAC columns (registers in orange), the 34 spare clusters in magenta and
-the scan enable tree in blue, each buffer joined to its driver.
+The picture is release 2.0's `final.odb` (runs R23 and R24, the same
+database byte for byte): mask banks in the north-west, key FIFO macros in
+the north-east over the eight bit-sliced MAC columns (registers in
+orange), the 34 spare clusters in magenta and the scan enable tree in
+blue, each buffer joined to its driver.
 
-## Release 2.0 (spare cells and a scan enable tree): not signed off
+## Release 2.0 (spare cells and a scan enable tree): SIGNOFF PASS
 
 Release 2.0 is the next base. It is release 1.1's function (the frozen
 RTL and testbench with ECO 1's patches, as `make eco1-src` prepares them)
@@ -25,40 +26,49 @@ metal-only changes, and a four-level buffer tree on `scan_en` in place of
 release 1.0's chain. `make v2-views` builds it in `build/yumberry_ks_v2/`,
 and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
 
-Release 2.0 is **not signed off**: its release run, `make signoff
-SIGNOFF_FLAGS=--release` for all three configurations from a clean
-checkout, has not been made. The flow of commit 81bf996 gave development
-build R23. `signoff run --record` on it wrote release 2.0's record to
-`runs/signoff.csv`, and `make signoff-v2` then gave **SIGNOFF PASS** (29
-passed, record 21 of 21) and ended `signoff: release 2.0 passed every
-check`, with every own check and bad case passing, integration and flat
-timing of eight copies among them. The first build, R22, had missed the
-core clock skew (80.9 ps), which R23 fixed. The hold margin at FF is
-smaller than release 1.0's (see Open).
+Release 2.0 is commit **442462d**. Run R24 is `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder. It
+built all three configurations from the empty folder at commit 1855bcc
+(8,238 s), then stopped before the first sign-off on a fault in the
+Makefile's dispatch of the three sign-offs. Commit 442462d fixed that
+recipe alone (and tests it in CI); `make signoff` run again in the same
+clone found every stage up to date by content and ran the three sign-offs
+with every own check. All three ended in **SIGNOFF PASS** with `--release`
+(`yumberry_ks_v2`: 29 passed, record 21 of 21; `yumberry_ks`: 29;
+`yumberry_ks_eco1`: 30, with `frozen` and `goals`), every own check and
+bad case passed on each, and the three `final.odb` files are release
+1.0's (`ae48086b`), release 1.1's (`17483eb5`) and R23's (`b240473b`),
+byte for byte. The build and the sign-offs thus ran as two invocations; a
+single uninterrupted run of 442462d is open (see Open).
 
-| Figure | Release 1.1 (R20) | Release 2.0 (R23, development build) |
+| Figure | Release 1.1 (R20) | Release 2.0 (R24) |
 |---|---|---|
-| Standard cells (sign-off's count) | 49,279 | 48,816 functional and 544 spares |
-| Spares | none | 544 in 34 clusters (1.11%), farthest cell 20.6 um from a centre |
-| Setup, functional, SS | +7.3 ps | +6.96 ps |
-| Hold, FF | +3.021 ps | +0.491 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst) |
+| Standard cells (sign-off's count) | 49,279 | 49,360: 48,816 and 544 spares |
+| Spares | none | 544 in 34 clusters (1.11%), farthest cell 20.64 um from a centre (limit 25) |
+| Setup, functional, SS | +7.3 ps | +6.96 ps (`g_lane[3].product_first_q` to `g_slot[0].acc_q[30]`) |
+| Setup, shift, SS | +396.2 ps | +396.6 ps |
+| Hold, FF, both modes | +3.021 ps | +0.491 ps (`s_acc_tvalid` to `u_ingress.wake_q`, as release 1.0's worst; see Open) |
 | Power at the workload | 82.91 mW | 82.62 mW |
+| Static IR drop, VDD / VSS | 1.83% / 1.94% | 2.46% / 1.99% (limit 3%) |
 | Idle power, both idle states | 4.72% | 4.57% |
 | Core clock skew, SS / FF | 71.7 / 45.8 ps | 55.5 / 33.5 ps |
 | SLVT share | 10.26% | 9.32% |
 | Scan chains | 8 of 785 | 8 of 785, 68 spare flip-flops in none |
-| Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (read on release 1.0's database) | 4 levels, 430 ps |
+| Scan enable levels, latest arrival after the port at SS | 45 levels, 2,969 ps (release 1.0's chain) | 4 levels, 430 ps (limits 6 and 1,000 ps) |
 | Router violations (sign-off `routing`) | 0 | 0 |
 | Abstract against release 1.0's | equal | equal (770 pins, 808 shapes) |
 | Flat timing of eight copies against the models | 7,892 port checks a corner within 0.001 ps | 7,940 port checks a corner within 0.001 ps |
 
-Records: [runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
-[runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst), with stage
-times and peak memory, and [runs/r21_route_markers.rst](runs/r21_route_markers.rst)
-for the router's bare check markers. CI (`.ci/run`, which calls `make
-ci`) passed in a fresh clone of e93a3f2 with an empty HOME in 1,000 s,
-with a sign-off run beside it; later commits change only run records, the
-record and documents.
+Records: [runs/r24_release.rst](runs/r24_release.rst) (the release run,
+with stage times, peak memory and the tool's lines),
+[runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
+[runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst) (the
+development builds), and [runs/r21_route_markers.rst](runs/r21_route_markers.rst)
+for the router's bare check markers. Release 2.0's record in
+`runs/signoff.csv` was written by `signoff run --record` on R23's build
+and written again on R24's, which left it unchanged byte for byte. CI (`.ci/run`, which calls `make
+ci`) passed in a fresh clone of 442462d with an empty HOME in 817 s, with
+two sign-offs beside it.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
@@ -165,25 +175,32 @@ through them is an estimate with a 10% derate.
 ## What is closed and what is open
 
 Figures below are from run R16 for release 1.0, run R20 for releases 1.0
-and 1.1, and runs R21 to R23 for release 2.0.
+and 1.1, and runs R21 to R24 for release 2.0 (R24 also rebuilt releases
+1.0 and 1.1 byte for byte).
 
-Closed, release 2.0 (not yet as a release):
+Closed, release 2.0:
+- the release run R24: SIGNOFF PASS with `--release` for `yumberry_ks_v2`,
+  `yumberry_ks` and `yumberry_ks_eco1`, every own check and bad case
+  passing on each, all three databases built from an empty folder in a
+  fresh clone, releases 1.0 and 1.1 byte for byte (`ae48086b`,
+  `17483eb5`) and release 2.0 equal to R23's (`b240473b`); stage times and
+  peak memory in its record (the whole run peaked at 44.2 GB of 47 GB);
 - the flow from release 1.1's patched sources, in release 1.0's core
   (`FLOORPLAN_CORE_UM`), with two stages of its own after the stitch:
   `flow/6_1_spares.tcl` and `flow/6_1_scan_enable.tcl`. The settings that
   the shared stages read from the environment (`FLOORPLAN_CORE_UM`,
   `REPAIR_START`, `CTS_TRUNK_SINK_BUFFER`) leave release 1.0's stages as
-  they were when unset. Release 1.0 rebuilt with the first two gave
-  byte-identical databases through `7_dplace.odb`; the release run is to
-  show the rest;
+  they were when unset; R24 rebuilt release 1.0 and ECO 1 with them byte
+  for byte;
 - spares: 34 clusters of 16 (six SLVT gates, two scan flip-flops, a tie-high
   and a tie-low each), on a 7 by 4 grid with a cluster over each control
   unit, fixed on free sites off the slice slots, gates and ties
   `dont_touch`. On R23's final database the farthest cell is 20.6 um from a
-  centre. `make check-spares` reports counts by kind and threshold and the
+  centre (R23 and R24). `make check-spares` reports counts by kind and threshold and the
   reach, and writes the listing for the integration guide;
 - the scan enable tree: four levels of buffers at the centres of their
-  sinks, 6,302 SE pins, latest arrival 430 ps after the port at SS (R23),
+  sinks, 6,302 SE pins, latest arrival 430 ps after the port at SS (R23,
+  R24),
   kept as built by `dont_touch`. `make check-scan-enable` fails past six
   levels or 1.0 ns, and fails on release 1.0's chain;
 - the abstract: outline, 770 pins and 808 pin shapes equal release 1.0's
@@ -195,13 +212,17 @@ Closed, release 2.0 (not yet as a release):
   release 1.0 are the check's tile-edge artifacts (R21);
 - the sign-off configuration `signoff/yumberry_ks_v2.toml` with release
   1.1's crossings, allowances and benches; no entry was needed for the
-  spares; SIGNOFF PASS without `--release` on R23 (record 21 of 21), its
-  record in `runs/signoff.csv`, and every own check passing on R23;
-- the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23, after R22's
+  spares; its record in `runs/signoff.csv`;
+- the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23 and R24, after R22's
   80.9 ps, by a clock buffer for each register that the tree builder hangs
   on a trunk net (`CTS_TRUNK_SINK_BUFFER`, set for release 2.0 only);
 - DR14 to DR19 in the design review, the spares in the integration guide,
-  and CI on release 2.0's flow through the tree stage.
+  and CI on release 2.0's flow through the tree stage;
+- `make signoff`'s dispatch of the three sign-offs: R24's first
+  invocation stopped there (`xargs -I BRANCH` also replaced the word in
+  `BRANCH=BRANCH`); the placeholder is now `{}`, and `make ci` runs
+  `test-signoff-dispatch`, which checks that each branch reaches its
+  sign-off once and fails on the old line.
 
 Closed, release 1.0:
 - specification, interface, integration guide and design review (`doc/`);
@@ -278,18 +299,15 @@ Closed, ECO 1:
   another route ran the machine out of memory.
 
 Open, release 2.0:
-- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout with an empty build folder for all three configurations, has
-  not been made. So release 2.0 is not signed off, its time and peak
-  memory under DR16's schedule are not measured, and releases 1.0 and 1.1
-  have not yet been rebuilt byte for byte by the new `make signoff`
-  (release 1.0 was rebuilt byte for byte through `7_dplace.odb` with the
-  changed floorplan, stitch and repair scripts; its clock tree stage was
-  not rebuilt after that stage gained `CTS_TRUNK_SINK_BUFFER`). The run was not started, because the development
-  builds took this session's time and the run takes an estimated three to
-  four hours. Release 2.0's record in `runs/signoff.csv` is R23's; if the
-  flow changes before the release run, it must be written again.
-- Hold margin at FF: +0.491 ps in R23 (+0.58 ps in R22), smaller than
+- A single uninterrupted `make signoff SIGNOFF_FLAGS=--release` of
+  442462d from an empty build folder. R24 built every database from the
+  empty folder at 1855bcc, whose stage scripts, settings and make recipes
+  for the builds are those of 442462d, and then stopped at the sign-off
+  dispatch; the three sign-offs ran in a second invocation at 442462d on
+  the same folder, with nothing rebuilt. The two invocations took 13,997
+  s together (8,238 s of builds and 5,759 s of sign-offs two at a time,
+  3 h 53 min), which did not fit in the session after the fix.
+- Hold margin at FF: +0.491 ps in R23 and R24 (+0.58 ps in R22), smaller than
   release 1.0's +2.214 ps, at the same endpoint, `s_acc_tvalid` into
   `u_ingress.wake_q`. That register has the latest core clock pin at FF
   (281.0 ps against an earliest of 247.6 ps), and the port's hold budget
@@ -297,8 +315,10 @@ Open, release 2.0:
   slowest threshold, so threshold swaps cannot help, and delay cells
   through the routed ECO did not converge (R22: three attempts in 33
   minutes, DRT-1231 twice, then 4 markers). The margin is listed here and
-  is not a goal; the block's limit (hold >= 0) is met. Setup at SS is
-  +6.96 ps, 4.2 ps above release 1.0's.
+  is not a goal; the block's limit (hold >= 0) is met. Flat timing of
+  eight copies in R24, with the row's own port drivers in place of the
+  block's input budget, reads that input at +5.70 ps hold at FF. Setup at
+  SS is +6.96 ps, 4.2 ps above release 1.0's.
 
 Open, release 1.0:
 - Release 1.0's delay-cell path of `flow/10_eco.tcl` (used only above the
@@ -359,6 +379,19 @@ Known weaknesses:
   limits of six levels and 1.0 ns.
 - The spare report measures reach from each cell's centre to the nearest
   cluster's centre in a straight line; a route to a spare is longer.
+- `make signoff` runs release 2.0's build beside release 1.0's build and
+  ECO 1's stage, and orders only the two routes against each other. In
+  R24, ECO 1's router check (26.9 GB, beside the stage's own 17 GB) ran
+  after release 2.0's build had ended, because the two builds take about
+  the same time; the Makefile does not enforce it, and with release 2.0's
+  route beside it the machine's 47 GB would not hold. The run's peak was
+  44.2 GB.
+- Release 2.0's static IR drop on VDD is 2.46% (limit 3%) against 1.83%
+  in releases 1.0 and 1.1, at the same place: the clock buffer of key FIFO
+  SRAM 1, in the channel between key FIFO SRAMs 0 and 1 at the core's top
+  edge, where release 2.0's placement put more cells (a slice register, a
+  clock leaf buffer and input buffers). That reading comes from comparing
+  sign-off's two voltage files by place; no run tested it.
 - `write_timing_model` writes the two setup arcs of each reset input in
   an order that does not repeat, so two builds give timing models that
   differ in that order alone (runs R15 and R16).
@@ -387,7 +420,7 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 1.0's bench, coverage and mutants, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
+| `make ci` | The test command: release 1.0's bench, coverage and mutants, the dispatch of `make signoff`'s three sign-offs (`test-signoff-dispatch`) and its bad case, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
 | `make place`, `make route`, `make eco`, `make gds`, `make views` | Release 1.0's flow stage by stage in `build/yumberry_ks/` |
 | `make v2-synth`, `v2-floorplan`, `v2-pdn`, `v2-scan`, `v2-gplace`, `v2-stitch`, `v2-spares`, `v2-scan-enable-tree`, `v2-repair`, `v2-place`, `v2-cts`, `v2-grt`, `v2-route`, `v2-eco`, `v2-gds`, `v2-views` | Release 2.0's flow stage by stage in `build/yumberry_ks_v2/`, from release 1.1's patched sources |
 | `make signoff` | Release 2.0's flow to its views beside release 1.0's flow to its views and ECO 1's stage, then the three sign-offs (`signoff run` and every own check), two at a time. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
