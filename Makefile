@@ -281,6 +281,8 @@ ci-function:
 
 ci: ci-function
 	$(MAKE) test-signoff-dispatch
+	$(MAKE) test-signoff-order
+	$(MAKE) test-signoff-order-bad
 	$(MAKE) ci-eco1
 	$(MAKE) ci-v2
 
@@ -305,6 +307,37 @@ test-signoff-dispatch:
 	fi
 	@if [ -n "$(TEST_DISPATCH_BAD)" ]; then exit 0; fi; grep "no branch" $(LOGS)/signoff_dispatch_bad.log | head -1
 	@if [ -n "$(TEST_DISPATCH_BAD)" ]; then exit 0; fi; echo "test-signoff-dispatch: the bad placeholder failed the test"
+
+# make signoff's build order with stubs in place of the four build steps:
+# ECO 1's stage must start only after release 2.0's route has ended, and
+# release 2.0's route must run beside release 1.0's flow. The bad case,
+# tests/cases/signoff_order_bad.mk, is the order of the first release run
+# of release 2.0 (ECO 1 right after release 1.0, whatever release 2.0's
+# route is doing) and must fail.
+ORDER_TEST := build/test_signoff_order
+ORDER_STUB = sh tests/cases/signoff_order_stub.sh $(ORDER_TEST)/order.log
+ORDER_V2_ROUTE = $(ORDER_STUB) v2_route 2
+ORDER_V2_FINISH = $(ORDER_STUB) v2_finish 0.2
+ORDER_R1_BUILD = $(ORDER_STUB) r1_build 0.5
+ORDER_ECO1_BUILD = $(ORDER_STUB) eco1_build 0.5
+.PHONY: test-signoff-order test-signoff-order-bad
+test-signoff-order:
+	@rm -rf $(ORDER_TEST); mkdir -p $(ORDER_TEST)
+	@make --no-print-directory signoff \
+	    LOGS=$(ORDER_TEST)/r1 ECO1_LOGS=$(ORDER_TEST)/eco1 V2_LOGS=$(ORDER_TEST)/v2 \
+	    SIGNOFF_V2_ROUTE='$(ORDER_V2_ROUTE)' SIGNOFF_V2_FINISH='$(ORDER_V2_FINISH)' \
+	    SIGNOFF_R1_BUILD='$(ORDER_R1_BUILD)' SIGNOFF_ECO1_BUILD='$(ORDER_ECO1_BUILD)' \
+	    SIGNOFF_DISPATCH='$(ORDER_STUB) dispatch 0' > $(ORDER_TEST)/make.log 2>&1 \
+	    || { cat $(ORDER_TEST)/make.log; echo "test-signoff-order: FAIL: make signoff with stubs failed"; exit 1; }
+	@python3 scripts/signoff_order.py $(ORDER_TEST)/order.log
+
+test-signoff-order-bad:
+	@if make --no-print-directory -f Makefile -f tests/cases/signoff_order_bad.mk test-signoff-order \
+	    > build/test_signoff_order_bad.log 2>&1; then \
+	    cat build/test_signoff_order_bad.log; echo "test-signoff-order: the bad order passed, which is wrong"; exit 1; \
+	fi
+	@grep "FAIL" build/test_signoff_order_bad.log | head -2
+	@echo "test-signoff-order: the bad order failed the test"
 
 # Core clock skew at SS and FF, one session a corner
 SKEWED ?= $(BUILD)/final.odb
@@ -350,16 +383,28 @@ SIGNOFF_CHECKS := report-scan-enable check-floorplan check-slices check-clock-sk
     test-check-floorplan test-check-slices test-check-clock-skew
 .PHONY: signoff signoff-release signoff-eco1 signoff-branch
 # Every whole-die router run is heavy (a detailed route takes 16 to 19 GB,
-# the router's check 13 GB, and each sign-off's routing check is that check
-# again), and at most two run at once on the 47 GB machine. Release 2.0 is
-# built through its views beside release 1.0 and ECO 1, one route each side.
-# The three sign-offs with their own checks then run two at a time.
+# the router's check 13 to 27 GB, and each sign-off's routing check is that
+# check again), and at most two run at once on the 47 GB machine. Release
+# 2.0 is built through its route beside release 1.0's flow. ECO 1's stage,
+# whose router check runs beside the stage's own process (44 GB used in
+# R24), starts only once release 2.0's route has ended, and runs beside
+# release 2.0's last, light stages. The three sign-offs with their own
+# checks then run two at a time. The four build steps are variables so
+# that test-signoff-order can put stubs in their place.
+SIGNOFF_V2_ROUTE = make --no-print-directory v2-route
+SIGNOFF_V2_FINISH = make --no-print-directory v2-eco v2-gds v2-views
+SIGNOFF_R1_BUILD = make --no-print-directory $(BUILD)/final.gds views
+SIGNOFF_ECO1_BUILD = make --no-print-directory eco1 eco1-views
 signoff:
-	@mkdir -p $(ECO1_LOGS) $(V2_LOGS)
+	@mkdir -p $(LOGS) $(ECO1_LOGS) $(V2_LOGS)
 	@failed=""; \
-	echo "signoff: release 2.0 builds beside releases 1.0 and 1.1, its output in $(V2_LOGS)/build.log"; \
-	( make --no-print-directory v2-eco v2-gds v2-views > $(V2_LOGS)/build.log 2>&1 ) & v2=$$!; \
-	make --no-print-directory $(BUILD)/final.gds views eco1 eco1-views || failed="$$failed build-1.0-1.1"; \
+	echo "signoff: release 2.0 builds through its route beside release 1.0, its output in $(V2_LOGS)/build.log"; \
+	( $(SIGNOFF_V2_ROUTE) > $(V2_LOGS)/build.log 2>&1 ) & v2=$$!; \
+	$(SIGNOFF_R1_BUILD) || failed="$$failed build-1.0"; \
+	echo "signoff: ECO 1's stage waits for release 2.0's route"; \
+	wait $$v2 || failed="$$failed build-2.0-route"; \
+	( $(SIGNOFF_V2_FINISH) >> $(V2_LOGS)/build.log 2>&1 ) & v2=$$!; \
+	if [ -z "$$failed" ]; then $(SIGNOFF_ECO1_BUILD) || failed="$$failed build-1.1"; fi; \
 	wait $$v2 || failed="$$failed build-2.0"; \
 	echo "signoff: release 2.0's build"; \
 	cat $(V2_LOGS)/build.log; \

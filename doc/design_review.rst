@@ -276,7 +276,8 @@ who had no part in it, across operation, mode changes and budgets.
        ECO stage's own 17 GB), when nothing else heavy ran. R21 measured
        the bare check at 27 GB at 4 threads, twice the plan's 13 GB.
        ``test-signoff-dispatch`` checks that the dispatch reaches each
-       sign-off once
+       sign-off once. Since R24, ECO 1's stage starts only after release
+       2.0's route has ended (``test-signoff-order``, with stub steps)
    * - DR17
      - minor
      - Spare scan flip-flops placed before the stitch stop it (no clock

@@ -272,3 +272,15 @@ What went unchecked
 * DRC runs its deck on 50 of the die's 247 windows in each sign-off.
 * The IR reading above compares the two voltage files by place; no run
   moved cells to test it.
+
+After R24
+---------
+
+R24's order left ECO 1's router check (up to 44 GB with the stage's own
+process) beside release 2.0's route whenever release 1.0's flow ends
+first. ``make signoff`` now builds release 2.0 through its route beside
+release 1.0's flow, waits for that route, and then runs ECO 1's stage
+beside release 2.0's last, light stages. ``test-signoff-order`` in ``make
+ci`` checks that order with stub steps and fails on R24's order
+(``tests/cases/signoff_order_bad.mk``). No full release run has used the
+new order yet.

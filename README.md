@@ -39,7 +39,9 @@ with every own check. All three ended in **SIGNOFF PASS** with `--release`
 bad case passed on each, and the three `final.odb` files are release
 1.0's (`ae48086b`), release 1.1's (`17483eb5`) and R23's (`b240473b`),
 byte for byte. The build and the sign-offs thus ran as two invocations; a
-single uninterrupted run of 442462d is open (see Open).
+single uninterrupted run is open (see Open). Later commits change the
+order of `make signoff`'s build steps, its tests, run records and
+documents, and no stage script, setting, constraint, RTL or configuration.
 
 | Figure | Release 1.1 (R20) | Release 2.0 (R24) |
 |---|---|---|
@@ -299,14 +301,17 @@ Closed, ECO 1:
   another route ran the machine out of memory.
 
 Open, release 2.0:
-- A single uninterrupted `make signoff SIGNOFF_FLAGS=--release` of
-  442462d from an empty build folder. R24 built every database from the
+- A single uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an
+  empty build folder. R24 built every database from the
   empty folder at 1855bcc, whose stage scripts, settings and make recipes
   for the builds are those of 442462d, and then stopped at the sign-off
   dispatch; the three sign-offs ran in a second invocation at 442462d on
   the same folder, with nothing rebuilt. The two invocations took 13,997
   s together (8,238 s of builds and 5,759 s of sign-offs two at a time,
-  3 h 53 min), which did not fit in the session after the fix.
+  3 h 53 min), which did not fit in the session after the fix. Since R24,
+  `make signoff` also orders ECO 1's stage after release 2.0's route (see
+  Known weaknesses), so that run is also the first full run of that
+  order; the stage scripts and settings are unchanged.
 - Hold margin at FF: +0.491 ps in R23 and R24 (+0.58 ps in R22), smaller than
   release 1.0's +2.214 ps, at the same endpoint, `s_acc_tvalid` into
   `u_ingress.wake_q`. That register has the latest core clock pin at FF
@@ -379,13 +384,13 @@ Known weaknesses:
   limits of six levels and 1.0 ns.
 - The spare report measures reach from each cell's centre to the nearest
   cluster's centre in a straight line; a route to a spare is longer.
-- `make signoff` runs release 2.0's build beside release 1.0's build and
-  ECO 1's stage, and orders only the two routes against each other. In
-  R24, ECO 1's router check (26.9 GB, beside the stage's own 17 GB) ran
-  after release 2.0's build had ended, because the two builds take about
-  the same time; the Makefile does not enforce it, and with release 2.0's
-  route beside it the machine's 47 GB would not hold. The run's peak was
-  44.2 GB.
+- ECO 1's stage with its router check takes up to 44 GB of the machine's
+  47 GB (R24: 26.9 GB in the check beside the stage's own 17 GB). In R24,
+  `make signoff` ran it after release 2.0's route only because the two
+  builds take about the same time. Now `make signoff`
+  starts ECO 1's stage only once release 2.0's route has ended
+  (`test-signoff-order` checks the order with stub steps and fails on
+  R24's order); no full release run has used that order yet.
 - Release 2.0's static IR drop on VDD is 2.46% (limit 3%) against 1.83%
   in releases 1.0 and 1.1, at the same place: the clock buffer of key FIFO
   SRAM 1, in the channel between key FIFO SRAMs 0 and 1 at the core's top
@@ -420,10 +425,10 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 1.0's bench, coverage and mutants, the dispatch of `make signoff`'s three sign-offs (`test-signoff-dispatch`) and its bad case, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
+| `make ci` | The test command: release 1.0's bench, coverage and mutants, the dispatch of `make signoff`'s three sign-offs (`test-signoff-dispatch`) and its build order (`test-signoff-order`), each with its bad case, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
 | `make place`, `make route`, `make eco`, `make gds`, `make views` | Release 1.0's flow stage by stage in `build/yumberry_ks/` |
 | `make v2-synth`, `v2-floorplan`, `v2-pdn`, `v2-scan`, `v2-gplace`, `v2-stitch`, `v2-spares`, `v2-scan-enable-tree`, `v2-repair`, `v2-place`, `v2-cts`, `v2-grt`, `v2-route`, `v2-eco`, `v2-gds`, `v2-views` | Release 2.0's flow stage by stage in `build/yumberry_ks_v2/`, from release 1.1's patched sources |
-| `make signoff` | Release 2.0's flow to its views beside release 1.0's flow to its views and ECO 1's stage, then the three sign-offs (`signoff run` and every own check), two at a time. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
+| `make signoff` | Release 2.0's flow through its route beside release 1.0's flow to its views, then ECO 1's stage beside release 2.0's last stages, then the three sign-offs (`signoff run` and every own check), two at a time. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.0's database, and its GDS and views, in `build/yumberry_ks_eco1/` |
 | `make signoff-release`, `make signoff-eco1`, `make signoff-v2` | One release's sign-off and own checks |
 | `make check-spares`, `make test-check-spares` | Spare clusters (mix, thresholds, ties, protection, share and reach) and their bad cases |
