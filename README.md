@@ -70,7 +70,8 @@ for the router's bare check markers. Release 2.0's record in
 `runs/signoff.csv` was written by `signoff run --record` on R23's build
 and written again on R24's, which left it unchanged byte for byte. CI (`.ci/run`, which calls `make
 ci`) passed in a fresh clone of 442462d with an empty HOME in 817 s, with
-two sign-offs beside it.
+two sign-offs beside it, and in a fresh clone of 0cc6be1 (the build order
+and its test) in 859 s. Later commits change only documents.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
