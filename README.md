@@ -309,7 +309,7 @@ Open, release 2.0:
   dispatch; the three sign-offs ran in a second invocation at 442462d on
   the same folder, with nothing rebuilt. The two invocations took 13,997
   s together (8,238 s of builds and 5,759 s of sign-offs two at a time,
-  3 h 53 min), which did not fit in the session after the fix. Since R24,
+  3 h 53 min), which did not fit in the time left after the fix. Since R24,
   `make signoff` also orders ECO 1's stage after release 2.0's route (see
   Known weaknesses), so that run is also the first full run of that
   order; the stage scripts and settings are unchanged.
