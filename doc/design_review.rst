@@ -245,7 +245,7 @@ who had no part in it, across operation, mode changes and budgets.
        0, so that the signed-off margins come out at least as large as
        release 1.0's. A smaller margin is listed with its path and cause.
      - Release 2.0's runs, with the worst setup and hold paths beside
-       release 1.0's (R23, R24). Setup at SS came out at +6.96 ps; hold at
+       release 1.0's (R23, R24, R25). Setup at SS came out at +6.96 ps; hold at
        FF at +0.491 ps, smaller than release 1.0's, at the same endpoint
        (``s_acc_tvalid`` to ``u_ingress.wake_q``), listed in the README
        with its cause
@@ -277,7 +277,10 @@ who had no part in it, across operation, mode changes and budgets.
        the bare check at 27 GB at 4 threads, twice the plan's 13 GB.
        ``test-signoff-dispatch`` checks that the dispatch reaches each
        sign-off once. Since R24, ECO 1's stage starts only after release
-       2.0's route has ended (``test-signoff-order``, with stub steps)
+       2.0's route has ended (``test-signoff-order``, with stub steps).
+       R25, one uninterrupted release run in that order (11,662 s): the
+       two routes peaked at 35.4 GB used, ECO 1's router check, alone, at
+       44.2 GB, the sign-offs two at a time at 38.7 GB
    * - DR17
      - minor
      - Spare scan flip-flops placed before the stitch stop it (no clock

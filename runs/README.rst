@@ -288,3 +288,14 @@ utilization is given instead.
      - 48,816 and 544 spares
      - 6,877
      - `R24 <r24_release.rst>`_
+   * - R25
+     - 39f759a
+     - release run of all three configurations from a clean checkout with an empty build folder, one uninterrupted ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, 11,662 s; the three sign-offs with ``--release`` and every own check; databases byte for byte R24's
+     - +7.0 (2.0), +2.8 (1.0), +7.3 (1.1)
+     - 0.0
+     - +0.49 (2.0), +2.2 (1.0), +3.0 (1.1), FF, sign-off
+     - 0
+     - 0 (router), 0 (deck)
+     - 48,816 and 544 spares
+     - 6,877
+     - `R25 <r25_release.rst>`_

@@ -10,8 +10,8 @@ along the fabric.
 
 ![Release 2.0](runs/r23_v2.png)
 
-The picture is release 2.0's `final.odb` (runs R23 and R24, the same
-database byte for byte): mask banks in the north-west, key FIFO macros in
+The picture is release 2.0's `final.odb` (runs R23, R24 and R25, the
+same database byte for byte): mask banks in the north-west, key FIFO macros in
 the north-east over the eight bit-sliced MAC columns (registers in
 orange), the 34 spare clusters in magenta and the scan enable tree in
 blue, each buffer joined to its driver.
@@ -26,24 +26,24 @@ metal-only changes, and a four-level buffer tree on `scan_en` in place of
 release 1.0's chain. `make v2-views` builds it in `build/yumberry_ks_v2/`,
 and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
 
-Release 2.0 is commit **442462d**. Run R24 is `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder. It
-built all three configurations from the empty folder at commit 1855bcc
-(8,238 s), then stopped before the first sign-off on a fault in the
-Makefile's dispatch of the three sign-offs. Commit 442462d fixed that
-recipe alone (and tests it in CI); `make signoff` run again in the same
-clone found every stage up to date by content and ran the three sign-offs
-with every own check. All three ended in **SIGNOFF PASS** with `--release`
-(`yumberry_ks_v2`: 29 passed, record 21 of 21; `yumberry_ks`: 29;
-`yumberry_ks_eco1`: 30, with `frozen` and `goals`), every own check and
-bad case passed on each, and the three `final.odb` files are release
-1.0's (`ae48086b`), release 1.1's (`17483eb5`) and R23's (`b240473b`),
-byte for byte. The build and the sign-offs thus ran as two invocations; a
-single uninterrupted run is open (see Open). Later commits change the
-order of `make signoff`'s build steps, its tests, run records and
-documents, and no stage script, setting, constraint, RTL or configuration.
+Release 2.0 is commit **442462d**, signed off in run R25 at commit
+39f759a, which has the same stage scripts, settings, constraints, RTL and
+configurations. R25 is one uninterrupted `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder: it
+built all three configurations from the empty folder and ran the three
+sign-offs with every own check, ending `signoff: the three releases
+passed every check` with exit 0 after 11,662 s (3 h 14 min). All three
+ended in **SIGNOFF PASS** with `--release` (`yumberry_ks_v2`: 29 passed,
+record 21 of 21; `yumberry_ks`: 29; `yumberry_ks_eco1`: 30, with `frozen`
+and `goals`), every own check and bad case passed on each, and the three
+`final.odb` files are release 1.0's (`ae48086b`), release 1.1's
+(`17483eb5`) and release 2.0's (`b240473b`, R23's and R24's), byte for
+byte. R24, the first release run, built the same three databases but ran
+as two invocations around a fix of the sign-off dispatch (442462d). The
+figures below are R24's; R25's sign-off logs equal R24's line for line
+but for run times and the order in which checks finished.
 
-| Figure | Release 1.1 (R20) | Release 2.0 (R24) |
+| Figure | Release 1.1 (R20) | Release 2.0 (R24, R25) |
 |---|---|---|
 | Standard cells (sign-off's count) | 49,279 | 49,360: 48,816 and 544 spares |
 | Spares | none | 544 in 34 clusters (1.11%), farthest cell 20.64 um from a centre (limit 25) |
@@ -61,8 +61,10 @@ documents, and no stage script, setting, constraint, RTL or configuration.
 | Abstract against release 1.0's | equal | equal (770 pins, 808 shapes) |
 | Flat timing of eight copies against the models | 7,892 port checks a corner within 0.001 ps | 7,940 port checks a corner within 0.001 ps |
 
-Records: [runs/r24_release.rst](runs/r24_release.rst) (the release run,
-with stage times, peak memory and the tool's lines),
+Records: [runs/r25_release.rst](runs/r25_release.rst) (the uninterrupted
+release run, with stage times and peak memory),
+[runs/r24_release.rst](runs/r24_release.rst) (the first release run, with
+the before-and-after table, worst paths and the tool's lines),
 [runs/r22_v2_first_build.rst](runs/r22_v2_first_build.rst) and
 [runs/r23_v2_second_build.rst](runs/r23_v2_second_build.rst) (the
 development builds), and [runs/r21_route_markers.rst](runs/r21_route_markers.rst)
@@ -71,7 +73,8 @@ for the router's bare check markers. Release 2.0's record in
 and written again on R24's, which left it unchanged byte for byte. CI (`.ci/run`, which calls `make
 ci`) passed in a fresh clone of 442462d with an empty HOME in 817 s, with
 two sign-offs beside it, and in a fresh clone of 0cc6be1 (the build order
-and its test) in 859 s. Later commits change only documents.
+and its test) in 859 s. Commits after 0cc6be1 change only documents and
+run records.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
@@ -178,32 +181,40 @@ through them is an estimate with a 10% derate.
 ## What is closed and what is open
 
 Figures below are from run R16 for release 1.0, run R20 for releases 1.0
-and 1.1, and runs R21 to R24 for release 2.0 (R24 also rebuilt releases
-1.0 and 1.1 byte for byte).
+and 1.1, and runs R21 to R25 for release 2.0 (R24 and R25 also rebuilt
+releases 1.0 and 1.1 byte for byte).
 
 Closed, release 2.0:
-- the release run R24: SIGNOFF PASS with `--release` for `yumberry_ks_v2`,
-  `yumberry_ks` and `yumberry_ks_eco1`, every own check and bad case
-  passing on each, all three databases built from an empty folder in a
-  fresh clone, releases 1.0 and 1.1 byte for byte (`ae48086b`,
-  `17483eb5`) and release 2.0 equal to R23's (`b240473b`); stage times and
-  peak memory in its record (the whole run peaked at 44.2 GB of 47 GB);
+- the release run R25: one uninterrupted `make signoff THREADS=8
+  SIGNOFF_FLAGS=--release` in a fresh clone of 39f759a with an empty build
+  folder, 11,662 s (3 h 14 min, under the five hours asked), SIGNOFF PASS
+  with `--release` for `yumberry_ks_v2`, `yumberry_ks` and
+  `yumberry_ks_eco1`, every own check and bad case passing on each,
+  releases 1.0 and 1.1 byte for byte (`ae48086b`, `17483eb5`) and release
+  2.0 equal to R23's and R24's (`b240473b`); stage times and peak memory
+  in its record. It was the first full run of the build order in which
+  ECO 1's stage starts after release 2.0's route: the two routes peaked at
+  35.4 GB used, ECO 1's router check alone at 44.2 GB of 47 GB, the
+  sign-offs two at a time at 38.7 GB;
+- the first release run R24 (two invocations around the dispatch fix,
+  below), whose record holds the before-and-after table against release
+  1.1 and the worst paths;
 - the flow from release 1.1's patched sources, in release 1.0's core
   (`FLOORPLAN_CORE_UM`), with two stages of its own after the stitch:
   `flow/6_1_spares.tcl` and `flow/6_1_scan_enable.tcl`. The settings that
   the shared stages read from the environment (`FLOORPLAN_CORE_UM`,
   `REPAIR_START`, `CTS_TRUNK_SINK_BUFFER`) leave release 1.0's stages as
-  they were when unset; R24 rebuilt release 1.0 and ECO 1 with them byte
-  for byte;
+  they were when unset; R24 and R25 rebuilt release 1.0 and ECO 1 with
+  them byte for byte;
 - spares: 34 clusters of 16 (six SLVT gates, two scan flip-flops, a tie-high
   and a tie-low each), on a 7 by 4 grid with a cluster over each control
   unit, fixed on free sites off the slice slots, gates and ties
   `dont_touch`. On R23's final database the farthest cell is 20.6 um from a
-  centre (R23 and R24). `make check-spares` reports counts by kind and threshold and the
+  centre (R23, R24, R25). `make check-spares` reports counts by kind and threshold and the
   reach, and writes the listing for the integration guide;
 - the scan enable tree: four levels of buffers at the centres of their
   sinks, 6,302 SE pins, latest arrival 430 ps after the port at SS (R23,
-  R24),
+  R24, R25),
   kept as built by `dont_touch`. `make check-scan-enable` fails past six
   levels or 1.0 ns, and fails on release 1.0's chain;
 - the abstract: outline, 770 pins and 808 pin shapes equal release 1.0's
@@ -216,7 +227,7 @@ Closed, release 2.0:
 - the sign-off configuration `signoff/yumberry_ks_v2.toml` with release
   1.1's crossings, allowances and benches; no entry was needed for the
   spares; its record in `runs/signoff.csv`;
-- the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23 and R24, after R22's
+- the core clock skew: 55.5 ps at SS and 33.5 ps at FF in R23 to R25, after R22's
   80.9 ps, by a clock buffer for each register that the tree builder hangs
   on a trunk net (`CTS_TRUNK_SINK_BUFFER`, set for release 2.0 only);
 - DR14 to DR19 in the design review, the spares in the integration guide,
@@ -302,18 +313,7 @@ Closed, ECO 1:
   another route ran the machine out of memory.
 
 Open, release 2.0:
-- A single uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an
-  empty build folder. R24 built every database from the
-  empty folder at 1855bcc, whose stage scripts, settings and make recipes
-  for the builds are those of 442462d, and then stopped at the sign-off
-  dispatch; the three sign-offs ran in a second invocation at 442462d on
-  the same folder, with nothing rebuilt. The two invocations took 13,997
-  s together (8,238 s of builds and 5,759 s of sign-offs two at a time,
-  3 h 53 min), which did not fit in the time left after the fix. Since R24,
-  `make signoff` also orders ECO 1's stage after release 2.0's route (see
-  Known weaknesses), so that run is also the first full run of that
-  order; the stage scripts and settings are unchanged.
-- Hold margin at FF: +0.491 ps in R23 and R24 (+0.58 ps in R22), smaller than
+- Hold margin at FF: +0.491 ps in R23, R24 and R25 (+0.58 ps in R22), smaller than
   release 1.0's +2.214 ps, at the same endpoint, `s_acc_tvalid` into
   `u_ingress.wake_q`. That register has the latest core clock pin at FF
   (281.0 ps against an earliest of 247.6 ps), and the port's hold budget
@@ -386,18 +386,19 @@ Known weaknesses:
 - The spare report measures reach from each cell's centre to the nearest
   cluster's centre in a straight line; a route to a spare is longer.
 - ECO 1's stage with its router check takes up to 44 GB of the machine's
-  47 GB (R24: 26.9 GB in the check beside the stage's own 17 GB). In R24,
-  `make signoff` ran it after release 2.0's route only because the two
-  builds take about the same time. Now `make signoff`
-  starts ECO 1's stage only once release 2.0's route has ended
-  (`test-signoff-order` checks the order with stub steps and fails on
-  R24's order); no full release run has used that order yet.
+  47 GB (R24 and R25: 26.9 GB in the check beside the stage's own 17 GB).
+  `make signoff` starts ECO 1's stage only once release 2.0's route has
+  ended (`test-signoff-order` checks the order with stub steps and fails
+  on R24's order), and R25 ran in that order, with no other heavy step
+  beside the check. The check leaves about 3 GB of the machine free, so
+  no other large job can run beside it.
 - Release 2.0's static IR drop on VDD is 2.46% (limit 3%) against 1.83%
   in releases 1.0 and 1.1, at the same place: the clock buffer of key FIFO
   SRAM 1, in the channel between key FIFO SRAMs 0 and 1 at the core's top
   edge, where release 2.0's placement put more cells (a slice register, a
   clock leaf buffer and input buffers). That reading comes from comparing
-  sign-off's two voltage files by place; no run tested it.
+  sign-off's two voltage files by place; no run tested it (R24; R25 gave
+  the same database).
 - `write_timing_model` writes the two setup arcs of each reset input in
   an order that does not repeat, so two builds give timing models that
   differ in that order alone (runs R15 and R16).
