@@ -73,8 +73,8 @@ for the router's bare check markers. Release 2.0's record in
 and written again on R24's, which left it unchanged byte for byte. CI (`.ci/run`, which calls `make
 ci`) passed in a fresh clone of 442462d with an empty HOME in 817 s, with
 two sign-offs beside it, and in a fresh clone of 0cc6be1 (the build order
-and its test) in 859 s. Commits after 0cc6be1 change only documents and
-run records.
+and its test) in 859 s, and in a fresh clone of e24d7c2 (R25's record)
+in 541 s. Commits after 0cc6be1 change only documents and run records.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
