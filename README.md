@@ -26,9 +26,10 @@ metal-only changes, and a four-level buffer tree on `scan_en` in place of
 release 1.0's chain. `make v2-views` builds it in `build/yumberry_ks_v2/`,
 and `signoff/yumberry_ks_v2.toml` is its sign-off configuration.
 
-Release 2.0 is commit **442462d**, signed off in run R25 at commit
-39f759a, which has the same stage scripts, settings, constraints, RTL and
-configurations. R25 is one uninterrupted `make signoff THREADS=8
+Release 2.0 is commit **39f759a**, signed off by run R25. (Its stage
+scripts, settings, constraints, RTL and configurations are those of
+442462d, which R24 signed off; the commits between change the order of
+`make signoff`'s build steps, its tests and documents.) R25 is one uninterrupted `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder: it
 built all three configurations from the empty folder and ran the three
 sign-offs with every own check, ending `signoff: the three releases
