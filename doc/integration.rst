@@ -324,9 +324,16 @@ Key broadcast
 
 A copy accepts and discards key beats outside a pass and after the last
 key beat of a pass. Start the key stream of a pass only after every copy
-taking part shows ``STATUS.STARTED``; a beat that arrives earlier is
+taking part shows ``STATUS.STARTED``; a beat that arrives earlier can be
 discarded, and the pass then waits for beats that never come. Within a
-pass ``s_key_tready`` falls while the key FIFO (128 beats) is full.
+pass, before its last key beat, a copy's ``s_key_tready`` is low only
+while its key FIFO (128 beats) is full, in the pass's first cycle, and
+while the FIFO's clock gate wakes: once the FIFO has run empty and
+``s_key_tvalid`` has been low for two cycles, the first beat after the gap
+waits two cycles. The interface specification lists these cycles under Key
+stream. A copy that wakes holds the whole broadcast back for those two
+cycles, so a gap of two cycles or more in the key stream costs the row two
+more cycles whenever some copy's FIFO has run empty.
 
 The fabric offers each beat to every copy at once, so it must AND the
 eight ``s_key_tready_<i>`` and move on only when all are high. A copy in

@@ -36,14 +36,15 @@ gate.
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-==============  ===  ==================================================
+==============  ===  ==========================================================
 Port            Dir  Description
-==============  ===  ==================================================
+==============  ===  ==========================================================
 ``core_clk``    in   Core clock, 943 ps
 ``core_rst_n``  in   Core reset, asynchronous, active low
-``pclk``        in   APB clock, 5 ns, asynchronous to ``core_clk``
+``pclk``        in   APB clock, 5 ns, asynchronous to ``core_clk``. Its period
+                     is more than two core periods.
 ``presetn``     in   APB reset, asynchronous, active low
-==============  ===  ==================================================
+==============  ===  ==========================================================
 
 Accumulator in (AXI4-Stream, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +122,8 @@ Operation
 A pass runs at the configuration captured at START and has three phases:
 extraction, switching and drain. You start it with one APB write, then send
 ``SLOTS`` accumulator packets and the key stream of the pass. The outputs of
-each group leave as soon as the group is finished.
+each group leave as soon as the group is finished (see Timing of a pass). A
+pass ends when LWE out accepts its last beat.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -148,11 +150,23 @@ coefficients in ascending order, four to a beat. Coefficient t of a
 polynomial is in lane t mod 4.
 
 ``s_acc_tready`` is low outside a pass, and low again once the pass has taken
-its ``SLOTS`` packets. A packet that is offered before START waits. The beat
-count P frames each packet. ``s_acc_tlast`` is only checked: if it is high on
-a beat that is not the packet's last, or low on the packet's last beat, the
-error flag ``ACC_LAST`` is set and the count still decides where the packet
-ends.
+its ``SLOTS`` packets. A packet that is offered before START waits. Before
+the pass's last packet, ``s_acc_tready`` is low only in these cycles:
+
+* the first cycle of the pass, the one after the core takes the START;
+* a later cycle in which the ingress clock gate is still closed. The gate
+  is open in a cycle only if ``s_acc_tvalid`` was high two cycles before,
+  or a beat was accepted or extraction had a row to write in the cycle
+  before.
+
+So a beat already offered when the pass begins is taken in the pass's
+second cycle, and a beat offered after ``s_acc_tvalid`` has been low for two
+cycles, once extraction has no row left to write, waits two cycles.
+
+The beat count P frames each packet. ``s_acc_tlast`` is only checked: if it
+is high on a beat that is not the packet's last, or low on the packet's last
+beat, the error flag ``ACC_LAST`` is set and the count still decides where
+the packet ends.
 
 Key stream
 ~~~~~~~~~~
@@ -170,11 +184,25 @@ after the last key beat of a pass, ``s_key_tready`` is high and every beat
 offered is accepted and discarded. The fabric broadcasts one key stream to
 every unit, so a unit without a pass must not stop it. You must therefore
 start the key stream of a pass only after every unit taking part shows
-``STATUS.STARTED``. A beat that arrives earlier is discarded, and the pass
-then waits for a beat that never comes.
+``STATUS.STARTED``. A beat that arrives earlier can be discarded, and the
+pass then waits for a beat that never comes.
 
-Within a pass the key FIFO holds up to 128 beats. It can fill during
-extraction, and ``s_key_tready`` falls while it is full.
+Within a pass the key FIFO holds up to 128 beats and can fill during
+extraction. Before the pass's last key beat, ``s_key_tready`` is low only in
+these cycles:
+
+* while the FIFO is full, until a beat is popped;
+* the first cycle of the pass, the one after the core takes the START;
+* a later cycle in which the FIFO's clock gate is still closed. The gate is
+  open in a cycle only if ``s_key_tvalid`` was high two cycles before, or
+  the FIFO, with its input register, took, held or read a beat in the
+  cycle before.
+
+So with ``s_key_tvalid`` high in the cycle before the pass begins, the
+pass's first beat is taken in its second cycle, and once the FIFO has run
+empty, a beat offered after ``s_key_tvalid`` has been low for two cycles
+waits two cycles. From the cycle after the pass's last key beat,
+``s_key_tready`` is high, whether the FIFO is full or not.
 
 LWE stream
 ~~~~~~~~~~
@@ -221,9 +249,14 @@ n = 255, l = 2 and ``SLOTS`` = 4 the bench measures two figures:
 * ``pass_cycles``, from the first accumulator beat accepted to the last output
   beat accepted, inclusive, at most 34,767 cycles;
 * ``switch_cycles``, from the first key beat accepted to the last output beat
-  accepted, with the key stream held back until the last accumulator beat is
-  accepted and then sent without gaps, and LWE out always ready, at most
-  32,800 cycles.
+  accepted, inclusive, with the key stream held back until the last
+  accumulator beat is accepted and then sent without gaps, and LWE out
+  always ready, at most 32,800 cycles.
+
+While LWE out is ready, the ``SLOTS`` beats of a group leave on consecutive
+cycles, the last of them 7 + ``SLOTS`` cycles after the edge at which the
+array takes the group's last key beat. This holds for every group of every
+pass and configuration.
 
 Registers
 ---------
@@ -266,7 +299,8 @@ next read on, and ``STATUS.DONE`` is cleared. The core captures the
 configuration when it takes the start, clears ``ACC_LAST`` and ``KEY_LAST``,
 and then shows ``STATUS.STARTED``. If the core is still draining an earlier
 pass, for example after an APB reset, it takes the start once that pass has
-ended. A write of 0 to START does nothing.
+ended. A write of 0 to START does nothing. A read of CTRL returns 0 without
+error.
 
 STATUS
 ~~~~~~
@@ -278,8 +312,8 @@ Bit    Field         Reset  Description
 1      DONE          0      The last pass ended normally. Cleared by START.
 2      STARTED       0      The core has taken the START of the current pass
 3      CORE_RESET    live   The APB copy of the core reset is asserted
-4      CORE_BUSY     0      The core is running a pass, as seen on ``pclk``
-5      ERROR         0      Some bit of ERROR is set
+4      CORE_BUSY     live   The core is running a pass, as seen on ``pclk``
+5      ERROR         live   Some bit of ERROR is set
 =====  ============  =====  ======================================================
 
 BUSY rises when START is accepted, so a read right after the START write
@@ -332,15 +366,16 @@ Bit    Field         Reset  Description
 0      CONFIG        0      A START found an illegal configuration. Write 1 to clear.
 1      BUSY_WRITE    0      START or a configuration write while BUSY. Write 1 to clear.
 2      ADDRESS       0      An access to an unmapped address. Write 1 to clear.
-3      ACC_LAST      0      ``s_acc_tlast`` disagreed with the packet length in this pass
-4      KEY_LAST      0      ``s_key_tlast`` disagreed with the group length in this pass
+3      ACC_LAST      live   ``s_acc_tlast`` disagreed with the packet length in this pass
+4      KEY_LAST      live   ``s_key_tlast`` disagreed with the group length in this pass
 =====  ============  =====  ==============================================================
 
 A write clears the bits of byte 0 that are 1 in ``apb_pwdata`` when
 ``apb_pstrb[0]`` is set. ACC_LAST and KEY_LAST are set by the core, cleared
 by the core when it takes the next START or enters reset, and ignore
 writes. They are copied to ``pclk`` through
-synchronizers, so they appear a few cycles after the beat that caused them.
+synchronizers, so they appear a few cycles after the beat that caused them,
+and an APB reset does not clear them.
 A write to ERROR never ends with PSLVERR.
 
 INFO
@@ -377,13 +412,15 @@ Case                                                   Outcome
 START in the same transfer as a core error             The error is cleared by the core when it takes the
                                                        start. An error of the new pass sets it again.
 START while ``STATUS.CORE_RESET`` is 1                 PSLVERR, no pass (see CTRL)
+START whose access phase meets an APB reset            Decoded again after the reset, as a START written
+                                                       then; one pass.
 Core reset asserted while a START is in flight         BUSY and STARTED fall. The start is lost, DONE stays 0.
 APB reset asserted while the core runs a pass          The pass runs to its end. STATUS shows CORE_BUSY.
 Key beat outside a pass, or after the pass's last      Accepted and discarded
 key beat
 Accumulator beat outside a pass, or after the pass's   Not accepted (``s_acc_tready`` low)
 last packet
-Key FIFO full                                          ``s_key_tready`` low until a beat is popped
+Key FIFO full before the pass's last key beat          ``s_key_tready`` low until a beat is popped
 Last beat of a group while the drain buffer is full    The array waits. No result is lost.
 =====================================================  =======================================================
 
@@ -416,8 +453,8 @@ registers are undefined afterwards and are never read before being written
 again.
 
 On the APB side ``STATUS.CORE_RESET`` is 1 while the APB copy of the core
-reset is asserted. BUSY and STARTED are cleared, and START is refused. The
-configuration registers keep their values.
+reset is asserted. BUSY and STARTED are cleared, and START is refused.
+DONE, the configuration and ERROR bits 0 to 2 keep their values.
 
 After the core leaves reset, ``s_key_tready`` is high (no pass), the other
 two stream handshakes are low, and the next START runs normally.
@@ -426,7 +463,8 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are low,
-so no transfer completes, and every register returns to its reset value. The
+so no transfer completes, and every register returns to its reset value.
+ACC_LAST and KEY_LAST keep showing the core's flags. The
 core's copy of the APB reset clears the core side of the start handshake. A
 pass that the core has already taken runs to its end, and a START that the
 core has not yet taken is lost.

@@ -321,7 +321,9 @@ cycles after ``presetn`` falls (10 ns at the earliest). The core can take a
 start only until its own copy of that reset is asserted, and it captures
 within three core cycles of the pin (2.8 ns). The capture therefore sees the
 old values with 7 ns to spare. This margin requires three core cycles to be
-shorter than two ``pclk`` cycles.
+shorter than two ``pclk`` cycles, and a START whose access phase meets an
+APB reset (see Resets) requires a ``pclk`` period of more than two core
+periods.
 
 Resets
 ~~~~~~
@@ -334,10 +336,11 @@ Reset           APB side                                                Core sid
 ==============  ======================================================  ============================================
 ``presetn``     Every register returns to its reset value.              ``start_ack`` and ``pass_start`` are cleared,
                 ``apb_pready`` and ``apb_pslverr`` are low from the     and no request is taken. A pass already
-                first cycle of the reset.                               taken runs to its end.
-``core_rst_n``  ``start_req``, BUSY and STARTED are cleared. DONE and   ``start_ack`` and ``pass_start`` are cleared.
-                the configuration keep their values, and a START ends
-                with PSLVERR.
+                first cycle of the reset. ACC_LAST and KEY_LAST keep    taken runs to its end.
+                showing the core's flags through their synchronizers.
+``core_rst_n``  ``start_req``, BUSY and STARTED are cleared. DONE, the  ``start_ack`` and ``pass_start`` are cleared.
+                configuration and ERROR bits 0 to 2 keep their values,
+                and a START ends with PSLVERR.
 ==============  ======================================================  ============================================
 
 When the core reset is asserted during a pass, the core clears the
@@ -349,6 +352,20 @@ met, and the clear takes priority. DONE stays 0.
 A transfer whose access phase meets an APB reset is not lost. The registers
 decode it again in the first cycle after the reset and raise ``apb_pready``
 in the next one.
+
+A START in such a transfer is decoded twice, at the edge at which the APB
+domain enters reset and again after the reset, and runs exactly one pass.
+The first decode comes at least one ``pclk`` period after ``presetn``
+falls, and the core acts on a request at the third core edge after it is
+set, so more than one ``pclk`` period and two core periods after the pin
+falls. The core's own copy of the APB reset acts at the third core edge
+after the pin falls, the fourth if a synchronizer takes a third edge, so
+within four core periods (3.8 ns). With a ``pclk`` period of more than two
+core periods (5 ns at the nominal clocks) the copy acts first, and the APB
+side clears the request before the copy is released (Minimum reset
+length). The core therefore never takes the first decode. The second
+decode is a START written after the reset, and its pass runs at the
+configuration's reset values.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +404,13 @@ Every flip-flop but the eight of the reset synchronizers and the first
 stages of the other synchronizers is a scan flip-flop. The chains are eight,
 stitched by location after placement and balanced to within one flip-flop.
 A chain that changes clock does it only through a lockup latch. In shift
-mode ``scan_en`` is 1 by case analysis, both clock ports carry the tester's
-100 MHz clock, and every clock gate is open through its test enable.
+mode both clock ports carry the tester's 100 MHz clock, and every clock gate
+is open through its test enable while ``scan_en`` is 1. The shift mode times
+``scan_en`` as an input, with 3 ns of the 10 ns period given to the tester,
+so that the same mode times the shift, the scan enable's fan-out and the
+capture cycle. It does not time hold from ``pclk`` registers to
+``core_clk`` registers, so ``core_clk`` and ``pclk`` are pulsed in separate
+capture cycles.
 
 Floorplan
 ---------

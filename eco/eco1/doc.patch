@@ -1,8 +1,8 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 94f867e..6bdd937 100644
+index f649713..a420e5a 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -322,6 +322,24 @@ row would reach the farthest key pin in about 425 ps, which leaves under
+@@ -376,6 +376,24 @@ row would reach the farthest key pin in about 425 ps, which leaves under
  100 ps of the 520 ps for clock skew between the fabric and the copies, and
  is not recommended.
  
@@ -28,10 +28,19 @@ index 94f867e..6bdd937 100644
  ------
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index cbed8b1..56fa8ac 100644
+index a88773b..e9dd58b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -213,9 +213,11 @@ Timing of a pass
+@@ -42,7 +42,7 @@ Port            Dir  Description
+ ``core_clk``    in   Core clock, 943 ps
+ ``core_rst_n``  in   Core reset, asynchronous, active low
+ ``pclk``        in   APB clock, 5 ns, asynchronous to ``core_clk``. Its period
+-                     is more than two core periods.
++                     is more than two and at most 150 core periods.
+ ``presetn``     in   APB reset, asynchronous, active low
+ ==============  ===  ==========================================================
+ 
+@@ -241,9 +241,11 @@ Timing of a pass
  ~~~~~~~~~~~~~~~~
  
  The unit takes one key beat per cycle while it has key beats and digits.
@@ -46,7 +55,18 @@ index cbed8b1..56fa8ac 100644
  n = 255, l = 2 and ``SLOTS`` = 4 the bench measures two figures:
  
  * ``pass_cycles``, from the first accumulator beat accepted to the last output
-@@ -232,17 +234,18 @@ Every register is 32 bits wide at a word address. Bits that are not listed
+@@ -255,8 +257,8 @@ n = 255, l = 2 and ``SLOTS`` = 4 the bench measures two figures:
+ 
+ While LWE out is ready, the ``SLOTS`` beats of a group leave on consecutive
+ cycles, the last of them 7 + ``SLOTS`` cycles after the edge at which the
+-array takes the group's last key beat. This holds for every group of every
+-pass and configuration.
++array takes the group's last key beat (p(k) under KEY_STALLS). This holds
++for every group of every pass and configuration.
+ 
+ Registers
+ ---------
+@@ -265,17 +267,18 @@ Every register is 32 bits wide at a word address. Bits that are not listed
  read 0 and ignore writes. A write takes effect at the end of the setup phase
  of the transfer, and a read returns the value at that moment.
  
@@ -76,7 +96,7 @@ index cbed8b1..56fa8ac 100644
  
  CTRL
  ~~~~
-@@ -354,6 +357,51 @@ Bits   Field    Description
+@@ -389,6 +392,51 @@ Bits   Field    Description
  
  A write to INFO ends with PSLVERR.
  
@@ -128,12 +148,14 @@ index cbed8b1..56fa8ac 100644
  APB transfers
  ~~~~~~~~~~~~~
  
-@@ -379,6 +427,20 @@ START in the same transfer as a core error             The error is cleared by t
- START while ``STATUS.CORE_RESET`` is 1                 PSLVERR, no pass (see CTRL)
+@@ -416,6 +464,22 @@ START whose access phase meets an APB reset            Decoded again after the r
+                                                        then; one pass.
  Core reset asserted while a START is in flight         BUSY and STARTED fall. The start is lost, DONE stays 0.
  APB reset asserted while the core runs a pass          The pass runs to its end. STATUS shows CORE_BUSY.
 +                                                       KEY_STALLS reads 0 until the pass ends, and then
-+                                                       its count.
++                                                       its count. If CORE_BUSY falls while the APB domain
++                                                       is in reset, KEY_STALLS reads 0 until the next
++                                                       pass ends.
 +START accepted after an APB reset while                The core takes the start as soon as the earlier
 +``STATUS.CORE_BUSY`` is 1                              pass ends, and CORE_BUSY can miss the end. Until
 +                                                       the new pass ends, KEY_STALLS reads either the
@@ -149,19 +171,20 @@ index cbed8b1..56fa8ac 100644
  Key beat outside a pass, or after the pass's last      Accepted and discarded
  key beat
  Accumulator beat outside a pass, or after the pass's   Not accepted (``s_acc_tready`` low)
-@@ -416,8 +478,8 @@ registers are undefined afterwards and are never read before being written
+@@ -453,8 +517,9 @@ registers are undefined afterwards and are never read before being written
  again.
  
  On the APB side ``STATUS.CORE_RESET`` is 1 while the APB copy of the core
--reset is asserted. BUSY and STARTED are cleared, and START is refused. The
--configuration registers keep their values.
+-reset is asserted. BUSY and STARTED are cleared, and START is refused.
+-DONE, the configuration and ERROR bits 0 to 2 keep their values.
 +reset is asserted. BUSY and STARTED are cleared, START is refused, and
-+KEY_STALLS is cleared. The configuration registers keep their values.
++KEY_STALLS is cleared. DONE, the configuration and ERROR bits 0 to 2 keep
++their values.
  
  After the core leaves reset, ``s_key_tready`` is high (no pass), the other
  two stream handshakes are low, and the next START runs normally.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b71c8e4..8b92639 100644
+index 61a1ebe..7b7e646 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -53,13 +53,15 @@ Module                      Contents
@@ -258,10 +281,14 @@ index b71c8e4..8b92639 100644
  ==========================  ===========  ===========  ===============================================
  
  Both reset synchronizers pass assertion as well as release through their two
-@@ -323,6 +365,36 @@ within three core cycles of the pin (2.8 ns). The capture therefore sees the
+@@ -323,7 +365,49 @@ within three core cycles of the pin (2.8 ns). The capture therefore sees the
  old values with 7 ns to spare. This margin requires three core cycles to be
- shorter than two ``pclk`` cycles.
- 
+ shorter than two ``pclk`` cycles, and a START whose access phase meets an
+ APB reset (see Resets) requires a ``pclk`` period of more than two core
+-periods.
++periods. The stall count capture below also needs the ``pclk`` period to
++be at most 150 core periods.
++
 +Stall count capture
 +~~~~~~~~~~~~~~~~~~~
 +
@@ -292,6 +319,16 @@ index b71c8e4..8b92639 100644
 +APB reset until the new pass ends. The Yumberry-KS interface document lists
 +both outcomes under Where two requests meet.
 +
++The early capture bounds the ``pclk`` period from above. The copy is taken
++at the fourth ``pclk`` edge after ``pass_busy`` falls at the latest: up to
++three for the synchronizer, with the aperture, and one for
++``core_busy_q``. The new pass's counter first moves on its first switching
++edge, after the whole extraction phase, at least 768 core cycles after the
++start (three slots at N = 512, k = 1). Four ``pclk`` periods must therefore
++be shorter than 768 core periods, a period under 192 core periods. The
++specification asks for at most 150 core periods (141 ns with a 943 ps core
++clock), which leaves 168 core cycles to spare. With a slower ``pclk`` the
++copy can come from the new pass's own switching, a count of neither pass.
+ 
  Resets
  ~~~~~~
- 

@@ -409,9 +409,6 @@ Known weaknesses:
   catches all four, but it reads the clock gates and SRAM pins from
   inside, so sign-off counts it for coverage and mutants and not at a
   release.
-- The interface specification does not say what `KEY_STALLS` reads after
-  a pass that ends while an APB reset is asserted. The bench expects 0,
-  which the RTL gives.
 - Four mutants of the new logic are left out of the hand-written set,
   judged equivalent at the ports but not proved: the counter's reset, bit
   16 of its reset value, the clear flag's reset, and the pops-left term.
