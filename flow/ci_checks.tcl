@@ -37,40 +37,37 @@ foreach query $unmatched {
     fail "$mode.sdc: $query matches nothing"
 }
 
-# Unconstrained endpoints in the functional mode. In the shift mode
-# OpenSTA passes no clock through a clock gate whose SE is held at 1, so
-# that mode's endpoints are left to sign-off.
-if {$mode eq "func"} {
-    sta::redirect_string_begin
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-    set setup_report [string trim [sta::redirect_string_end]]
+# Unconstrained endpoints, unclocked registers, loops and clock problems,
+# in the mode whose constraints were read
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_report [string trim [sta::redirect_string_end]]
 
-    # Leave out the spare flip-flops' clock pins, which are tied off until
-    # a metal-only change uses them
-    set kept {}
-    set spare_clocks 0
-    foreach line [split $setup_report \n] {
-        if {[regexp {^\s+spare_\d+_flop_\d+/CLK$} $line]} {
-            incr spare_clocks
-        } else {
-            lappend kept $line
-        }
+# Leave out the spare flip-flops' clock pins, which are tied off until
+# a metal-only change uses them
+set kept {}
+set spare_clocks 0
+foreach line [split $setup_report \n] {
+    if {[regexp {^\s+spare_\d+_flop_\d+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend kept $line
     }
-    set unclocked_header {^Warning: There are (\d+) unclocked register/latch pins\.$}
-    set setup_report {}
-    foreach line $kept {
-        if {[regexp $unclocked_header $line -> count]} {
-            if {$count == $spare_clocks} continue
-            set line "Warning: There are [expr {$count - $spare_clocks}] other unclocked register/latch pins."
-        }
-        lappend setup_report $line
+}
+set unclocked_header {^Warning: There are (\d+) unclocked register/latch pins\.$}
+set setup_report {}
+foreach line $kept {
+    if {[regexp $unclocked_header $line -> count]} {
+        if {$count == $spare_clocks} continue
+        set line "Warning: There are [expr {$count - $spare_clocks}] other unclocked register/latch pins."
     }
-    set setup_report [string trim [join $setup_report \n]]
-    puts "ci: $spare_clocks unclocked clock pins of spare flip-flops skipped by name"
-    if {$setup_report ne ""} {
-        puts $setup_report
-        fail "func.sdc: check_setup reports unconstrained or unclocked paths"
-    }
+    lappend setup_report $line
+}
+set setup_report [string trim [join $setup_report \n]]
+puts "ci: $spare_clocks unclocked clock pins of spare flip-flops skipped by name"
+if {$setup_report ne ""} {
+    puts $setup_report
+    fail "$mode.sdc: check_setup reports unconstrained or unclocked paths"
 }
 
 # Macros: fixed, inside the core, on the grid, apart from each other

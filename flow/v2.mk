@@ -71,6 +71,8 @@ ci-v2: $(ECO1)/design.json
 	DATABASE=$(V2_EARLY) MODE=shift BUILD=$(V2) openroad -no_splash -exit flow/ci_checks.tcl
 	$(call expect_failure,ci_checks_unnamed_spare,EDIT=tests/cases/spare_unnamed_placed.tcl DATABASE=$(V2_EARLY) \
 	    MODE=func BUILD=$(V2) openroad -no_splash -exit flow/ci_checks.tcl,other unclocked|cluster_)
+	$(call expect_failure,ci_checks_shift_unconstrained,EDIT=tests/cases/shift_output_unconstrained.tcl DATABASE=$(V2_EARLY) \
+	    MODE=shift BUILD=$(V2) openroad -no_splash -exit flow/ci_checks.tcl,ci: FAIL shift.sdc: check_setup reports)
 	@for check in check-floorplan test-check-floorplan test-check-floorplan-spares test-stitch-spares \
 	    check-slices test-check-slices check-spares test-check-spares; do \
 	    $(MAKE) --no-print-directory $$check $(V2_VARS) $(V2_CI_VARS) || exit 1; \
