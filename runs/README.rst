@@ -299,3 +299,14 @@ utilization is given instead.
      - 48,816 and 544 spares
      - 6,877
      - `R25 <r25_release.rst>`_
+   * - R26
+     - 218c299
+     - placement-stage databases of releases 2.0 and 1.0 from ``make ci`` and ``make ci-place``; CI's ``check_setup`` in the shift mode, and its new bad case against the old and the restored check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R26 <r26_shift_check.rst>`_

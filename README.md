@@ -75,7 +75,32 @@ and written again on R24's, which left it unchanged byte for byte. CI (`.ci/run`
 ci`) passed in a fresh clone of 442462d with an empty HOME in 817 s, with
 two sign-offs beside it, and in a fresh clone of 0cc6be1 (the build order
 and its test) in 859 s, and in a fresh clone of e24d7c2 (R25's record)
-in 541 s. Commits after 0cc6be1 change only documents and run records.
+in 541 s. Commits after 0cc6be1 change only documents and run records,
+apart from 218c299, which restores CI's unconstrained-endpoint check in
+the shift mode (below).
+
+Since 39f759a (no stage script, setting, constraint, RTL or configuration
+changed, so R25's databases and figures stand):
+- 03452cd states thirteen cases in the interface specification, the
+  specification and the integration guide, in release 1.0's text and in
+  ECO 1's document patch, so that release 2.0's documents as `make
+  eco1-src` builds them now state them: a read of CTRL; ACC_LAST,
+  KEY_LAST, CORE_BUSY and STATUS.ERROR across an APB reset alone; KEY_STALLS
+  when a pass ends inside an APB reset; what a core reset alone keeps; a
+  START whose access phase meets an APB reset; when a pass ends;
+  `switch_cycles` inclusive; the latency of a group's outputs;
+  `s_key_tready` after the pass's last key beat; every cycle in which each
+  stream's `tready` can be low within a pass; key beats before STARTED;
+  the `pclk` period bounds (more than two and, from release 1.1, at most
+  150 core periods); and how the shift mode times `scan_en`. These are
+  document changes alone; no test or run checked them.
+- 218c299 runs CI's `check_setup` (unconstrained endpoints, unclocked
+  registers, loops, clocks) in the shift mode as well as the functional
+  one, with a bad case that leaves `scan_out[0]` without a shift-mode
+  output delay; it passed the old check and fails the new one. The
+  restored check finds nothing on release 2.0's or release 1.0's placed
+  database (run R26), so the shift constraints are unchanged and no
+  release was signed off again.
 
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
@@ -183,7 +208,16 @@ through them is an estimate with a 10% derate.
 
 Figures below are from run R16 for release 1.0, run R20 for releases 1.0
 and 1.1, and runs R21 to R25 for release 2.0 (R24 and R25 also rebuilt
-releases 1.0 and 1.1 byte for byte).
+releases 1.0 and 1.1 byte for byte); run R26 is CI's shift-mode check on
+the placed databases.
+
+Closed after release 2.0:
+- the thirteen document cases listed above (03452cd), in the interface
+  specification, the specification and the integration guide of releases
+  1.0 to 2.0; the interface specification now states what `KEY_STALLS`
+  reads after a pass that ends while an APB reset is asserted;
+- CI's unconstrained-endpoint check in the shift mode, with its bad case
+  (218c299, run R26).
 
 Closed, release 2.0:
 - the release run R25: one uninterrupted `make signoff THREADS=8
@@ -425,7 +459,7 @@ read_slang), OpenROAD, OpenROAD-flow-scripts' ASAP7 platform in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 1.0's bench, coverage and mutants, the dispatch of `make signoff`'s three sign-offs (`test-signoff-dispatch`) and its build order (`test-signoff-order`), each with its bad case, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint, floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
+| `make ci` | The test command: release 1.0's bench, coverage and mutants, the dispatch of `make signoff`'s three sign-offs (`test-signoff-dispatch`) and its build order (`test-signoff-order`), each with its bad case, ECO 1's and release 2.0's lock, design and bench on the patched copy, then release 2.0's flow through the spares and the scan enable tree with the constraint checks of both modes (unconstrained endpoints included), floorplan, scan, slice and spare checks, their bad cases and sign-off's early checks |
 | `make place`, `make route`, `make eco`, `make gds`, `make views` | Release 1.0's flow stage by stage in `build/yumberry_ks/` |
 | `make v2-synth`, `v2-floorplan`, `v2-pdn`, `v2-scan`, `v2-gplace`, `v2-stitch`, `v2-spares`, `v2-scan-enable-tree`, `v2-repair`, `v2-place`, `v2-cts`, `v2-grt`, `v2-route`, `v2-eco`, `v2-gds`, `v2-views` | Release 2.0's flow stage by stage in `build/yumberry_ks_v2/`, from release 1.1's patched sources |
 | `make signoff` | Release 2.0's flow through its route beside release 1.0's flow to its views, then ECO 1's stage beside release 2.0's last stages, then the three sign-offs (`signoff run` and every own check), two at a time. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars against the committed record (sign-off refuses both in one run) |
