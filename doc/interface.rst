@@ -464,10 +464,11 @@ APB reset alone
 
 While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are low,
 so no transfer completes, and every register returns to its reset value.
-ACC_LAST and KEY_LAST keep showing the core's flags. The
-core's copy of the APB reset clears the core side of the start handshake. A
-pass that the core has already taken runs to its end, and a START that the
-core has not yet taken is lost.
+ACC_LAST and KEY_LAST keep showing the core's flags. The core's copy of
+the APB reset clears the core side of the start handshake. A pass that the
+core has already taken runs to its end, and a START that the core has not
+yet taken is lost. A START whose access phase meets the reset is decoded
+again after it (see Where two requests meet).
 
 Both resets
 ~~~~~~~~~~~

@@ -28,7 +28,7 @@ index f649713..a420e5a 100644
  ------
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a88773b..e9dd58b 100644
+index a6dd7fa..3d1e462 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -42,7 +42,7 @@ Port            Dir  Description
