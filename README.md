@@ -102,6 +102,10 @@ changed, so R25's databases and figures stand):
   database (run R26), so the shift constraints are unchanged and no
   release was signed off again.
 
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in a fresh
+clone of 218c299 in 583 s and of dc8ecef in 648 s; in both the new bad case
+failed as expected. Later commits change only the README.
+
 To rebuild release 2.0, run `make v2-views` (it prepares release 1.1's
 patched sources first). `make signoff` builds and signs off all three
 releases.
